@@ -7,7 +7,7 @@ JOBS ?= 8
 all: ci
 
 # CI
-ci: bench place early floorplan-check floorplan-check-bad xcheck
+ci: bench place early name-words-bad floorplan-check floorplan-check-bad xcheck
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/bench

@@ -13,7 +13,7 @@ VIEW_CORNERS = SS TT FF
 CTS_FILES = $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl stage_report.tcl) \
   $(PROJECT_ROOT)/constraints/admission_bank_func.sdc
 ROUTE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl global_route.tcl detail_route.tcl)
-FINAL_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl final.tcl final_report.tcl)
+FINAL_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl extract.tcl final.tcl final_report.tcl)
 VIEW_FILES = $(PROJECT_ROOT)/flow/views.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
 # A placement can be taken from another run's work folder (make import-place
@@ -64,9 +64,16 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key
 	$(call flow_timed,$(BACKEND) do-5_2_route,detailed_route)
 	touch $@
 
+# The final stage is the stock one split in three, so that extraction runs
+# in a session of its own (flow/extract.tcl says why).
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key
 	$(call flow_timed,$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc,fill)
-	$(call flow_timed,$(BACKEND) do-finish,final)
+	$(call flow_timed,$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,density_fill)
+	$(call flow_timed,EXTRACT_ODB=$(FLOW_RESULTS)/6_1_fill.odb EXTRACT_SPEF=$(FLOW_RESULTS)/6_routed.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_init -threads $(BACKEND_CORES) -exit $(PROJECT_ROOT)/flow/extract.tcl \
+	  > $(FLOW_WORK)/logs/asap7/admission_bank/base/6_0_extract.log 2>&1,extract)
+	$(call flow_timed,$(BACKEND) do-6_report,final)
 	touch $@
 
 $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.key

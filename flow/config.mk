@@ -35,7 +35,10 @@ export SYNTH_HDL_FRONTEND = slang
 
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nofsm keeps each state register in the RTL's encoding: one-hot recoding
+# gave the scan engine's mode four registers where the RTL has two, and the
+# sign-off's comparison with the RTL then failed on them and all they feed.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_MEMORY_MAX_BITS = 65536
 
 # FLOORPLAN
@@ -74,6 +77,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+# The buffer that scan_stitch.tcl puts between a scan output port and its
+# chain when placement left none that drives the port alone.
+export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 export PLACE_DENSITY = 0.62
 
 # LATER STAGES

@@ -6,9 +6,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # EXTRACTED PARASITICS AT EACH CORNER
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_routed.spef
+# flow/extract.tcl wrote the SPEF in a session of its own, since extraction
+# drops the router's patch shapes from the database that this stage writes.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
 }

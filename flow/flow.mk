@@ -20,11 +20,12 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(POOLS),RTL_PACKAGE=$(FLOW_WORK)/ab_pkg.sv)
 
-FLOW_SYNTH_FILES = $(if $(RTL_FILES),$(RTL_FILES),$(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(PROJECT_ROOT)/flow/ab_clock_gate.v
+FLOW_SYNTH_FILES = $(if $(RTL_FILES),$(RTL_FILES),$(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(PROJECT_ROOT)/flow/ab_clock_gate.v \
+  $(PROJECT_ROOT)/flow/name_memory_words.py
 FLOW_FLOORPLAN_FILES = $(addprefix $(PROJECT_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,clock_gates.tcl scan_stitch.tcl supplies.tcl)
 
-.PHONY: synth floorplan place floorplan-check floorplan-check-bad early place-report flow-clean FORCE
+.PHONY: synth floorplan place name-words-bad floorplan-check floorplan-check-bad early place-report flow-clean FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -57,8 +58,13 @@ $(FLOW_WORK)/ab_pkg.sv: $(PROJECT_ROOT)/rtl/ab_pkg.sv FORCE
 	sed -E 's/(localparam int POOLS = )[0-9]+;/\1$(POOLS);/' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Registers of two-word arrays get their RTL names back before the netlist
+# is read into the database (see flow/name_memory_words.py).
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key $(if $(POOLS),$(FLOW_WORK)/ab_pkg.sv)
-	$(call flow_timed,$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth,synth)
+	$(call flow_timed,$(FLOW_ORFS) do-yosys-canonicalize do-yosys && \
+	  python3 $(PROJECT_ROOT)/flow/name_memory_words.py $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	    $(FLOW_RESULTS)/mem.json $(FLOW_RESULTS)/1_2_yosys.v && \
+	  $(FLOW_ORFS) do-1_synth,synth)
 	touch $@
 
 # OpenSTA's write_sdc drops the derates and the port budgets' link to the
@@ -77,6 +83,9 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key
 floorplan-check: place
 	CHECK_SYNTH=$(FLOW_RESULTS)/1_synth.odb CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_CONFIG) \
 	openroad -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+name-words-bad: synth
+	$(PROJECT_ROOT)/tests/cases/name_memory_words_bad/run.sh $(FLOW_RESULTS) $(FLOW_WORK)/name_memory_words_bad
 
 floorplan-check-bad: place
 	$(PROJECT_ROOT)/tests/cases/check_floorplan_bad/run.sh $(FLOW_RESULTS) $(FLOW_WORK)/check_floorplan_bad

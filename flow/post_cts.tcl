@@ -239,7 +239,30 @@ proc repeat_long_wires {nets cell limit} {
       incr sum_y [lindex $at 1]
     }
     set to [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-    if {$leaf || $far <= $limit * $dbu || [distance $from $to] <= $limit * $dbu} continue
+    if {$leaf || $far <= $limit * $dbu} continue
+    if {[distance $from $to] <= $limit * $dbu} {
+      # The loads' centre is near but some loads are not: those beyond the
+      # limit get a repeater of their own at their centre. On the first full
+      # run a repeater drove leaf buffers up to 78 um away, whose inputs saw
+      # 86 ps of slew at TT once routed.
+      set outer {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        set at [[$iterm getInst] getLocation]
+        if {[distance $from $at] <= $limit * $dbu} continue
+        lappend outer [sta_pin $iterm]
+        incr sum_x [lindex $at 0]
+        incr sum_y [lindex $at 1]
+      }
+      if {[llength $outer] == [llength $loads]} continue
+      set at [list [expr {$sum_x / [llength $outer]}] [expr {$sum_y / [llength $outer]}]]
+      set buffer [insert_buffer -load_pins $outer -buffer_cell $cell \
+        -location [microns $at] -buffer_name clk_repeater -net_name clk_repeater_net]
+      lappend nets [driven_net [sta::sta_to_db_inst $buffer]]
+      incr added
+      continue
+    }
     set step [expr {$limit * $dbu / double([distance $from $to])}]
     set at [list [expr {[lindex $from 0] + $step * ([lindex $to 0] - [lindex $from 0])}] \
       [expr {[lindex $from 1] + $step * ([lindex $to 1] - [lindex $from 1])}]]

@@ -78,6 +78,37 @@ proc tied_net {bterm} {
   }
 }
 
+# A scan output port gets a buffer of its own between the chain's last flop,
+# whose output also feeds the logic, and the pin: the port buffer that
+# placement made, if it drives the port alone, or a new one. It is marked
+# dont_touch: on the first full run, timing repair removed the port buffers
+# of two chains and left their ports on the flops' functional nets.
+proc port_buffer {block bterm flop chain} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+    set driver [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      $driver setDoNotTouch 1
+      return
+    }
+  }
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 946 "No cell $::env(SCAN_PORT_BUFFER) for the scan port buffers."
+  }
+  $bterm disconnect
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
 # FLOPS BY CLOCK
 set flops [dict create clk_core {} clk_cfg {}]
 foreach inst [$block getInsts] {
@@ -156,6 +187,7 @@ foreach members $chains {
     puts $order "$chain [$flop getName]"
   }
   move_loads $block [tied_net [$block findBTerm "scan_out\[$chain\]"]] $net
+  port_buffer $block [$block findBTerm "scan_out\[$chain\]"] [lindex $members end] $chain
 
   set polarity [expr {[llength $members] % 2 ? "inverted" : "true"}]
   puts $report [format "%-6d %-9s %7d %-9s  %s / %s" $chain $clock [llength $members] $polarity \
