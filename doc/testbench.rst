@@ -511,11 +511,26 @@ Limits of the bench
 - The interface leaves the order of the copy open, so a copy that reads
   the same records in another order changes only ``LOG_HIGH`` and the
   length of a migration under traffic, which the interface does not fix.
+  The design's own order follows no simple rule that a check could state.
+  Without traffic the first pass through each bank reads about three rows
+  in five (rows 0, 1, 4, 5, 6, 9 and so on in the even bank), and the rows
+  passed over are read after the cursor wraps. A copy that starts at
+  another row, or puts one row last, therefore passes.
 - Some changes never reach the ports: a log read that the replay does not
   use, a clock gate held open, and the lost reset of a pipeline register
   whose stray value is cleared by the next stage's reset, or written to a
   record that the walk or the next copy overwrites, before it can reach a
-  port.
+  port. A commit write let through in the first cycle of a core reset
+  lands in the set that its event read. Set A is rewritten by the walk and
+  set B by the next copy before either is read.
+- The bench names no signal inside ``dut``. The sign-off refuses a bench
+  that does, and the same runs are repeated on netlists that no longer
+  have those names. The changes above are therefore not checked by
+  assertions on internal signals either.
+- The bench holds ``mig_busy``, ``mig_done`` and ``mig_abort`` to be right
+  8 ``clk_cfg`` cycles after a reset pin rises, which is tighter than the
+  13 cycles that the interface allows. A design that needs 9 to 13 cycles
+  would fail the bench although it meets the interface.
 - The totals reach about 2^21 cells, not the 29-bit range, which would take
   millions of events.
 - The old set after a swap is accepted at any edge from the swap to the end
