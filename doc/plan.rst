@@ -526,10 +526,15 @@ registers on the free clock are clocked.
   enable is therefore taken from registers through a few gates at most.
 - ``clk_cfg`` enters on the south edge and clocks only the ``clk_cfg``
   logic in the south-east corner. It is not balanced with ``clk_core``.
+- No tree buffer drives a load more than 40 um away. Loads beyond that get
+  a repeater of their own at their centre, so that every clock pin stays
+  under the 60 ps slew limit at TT once routed.
 
 Full scan turns every flip-flop into an SDFH cell, in eight chains
 (``scan_in[7:0]``, ``scan_out[7:0]``). Chain 7 holds only ``clk_cfg``
-flip-flops, and no chain mixes clocks.
+flip-flops, and no chain mixes clocks. Each ``scan_out`` port is driven
+by a buffer of its own, which later repair may not remove, because the last
+flip-flop of a chain also feeds the logic.
 
 Outline
 -------

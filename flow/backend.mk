@@ -16,6 +16,14 @@ ROUTE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl global_rout
 FINAL_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl extract.tcl final.tcl final_report.tcl)
 VIEW_FILES = $(PROJECT_ROOT)/flow/views.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
+# An ECO run (ECO_FROM=run) starts from that run's routed database and
+# applies flow/eco.tcl; its final stage then follows as in any run.
+ECO_FROM ?=
+ECO_WORK = $(PROJECT_ROOT)/build/flow/$(ECO_FROM)
+ECO_FILES = $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_clock_slew.tcl)
+ROUTED = $(if $(ECO_FROM),$(FLOW_STAMPS)/eco.done,$(FLOW_STAMPS)/route.done)
+ROUTED_KEY = $(if $(ECO_FROM),$(FLOW_STAMPS)/eco.key,$(FLOW_STAMPS)/route.key)
+
 # A placement can be taken from another run's work folder (make import-place
 # PLACE_FROM=...). The back end then starts from it with PLACED= on the
 # command line, so that the stages before it are not checked.
@@ -40,8 +48,12 @@ $(FLOW_STAMPS)/cts.key: $(PLACED) FORCE
 $(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/cts.done FORCE
 	@$(call flow_key,cat $(FLOW_STAMPS)/cts.key $(ROUTE_FILES); $(call backend_section,GLOBAL ROUTE); $(call backend_section,DETAILED ROUTE))
 
-$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/route.done FORCE
-	@$(call flow_key,cat $(FLOW_STAMPS)/route.key $(FINAL_FILES); $(call backend_section,FINISHING); echo '$(BACKEND_FILL)')
+$(FLOW_STAMPS)/final.key: $(ROUTED) FORCE
+	@$(call flow_key,cat $(ROUTED_KEY) $(FINAL_FILES); $(call backend_section,FINISHING); echo '$(BACKEND_FILL)')
+
+$(FLOW_STAMPS)/eco.key: FORCE
+	@test -f $(ECO_WORK)/stamps/route.done || { echo "no routed run $(ECO_FROM)"; exit 1; }
+	@$(call flow_key,cat $(ECO_WORK)/stamps/route.key $(ECO_FILES); $(call backend_section,ECO))
 
 $(FLOW_STAMPS)/gds.key: $(FLOW_STAMPS)/final.done FORCE
 	@$(call flow_key,cat $(FLOW_STAMPS)/final.key; $(call flow_section,LATER STAGES))
@@ -62,6 +74,21 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key
 	$(call flow_timed,$(BACKEND) do-5_1_grt,global_route)
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/5_1_grt.sdc
 	$(call flow_timed,$(BACKEND) do-5_2_route,detailed_route)
+	touch $@
+
+# The ECO run takes a copy of the source run's results and reports, so that
+# the stock final stage and the GDS find every file that they read.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/logs
+	cp -a $(ECO_WORK)/results $(ECO_WORK)/objects $(ECO_WORK)/reports $(ECO_WORK)/logs $(FLOW_WORK)/
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
+	$(call flow_timed,$(CORNER_LIBS) ECO_CORNER=TT ECO_LIB_FILES="$(call backend_variable,TT_LIB_FILES)" \
+	  ECO_IN=$(ECO_WORK)/results/asap7/admission_bank/base/5_2_route.odb \
+	  ECO_SPEF=$(ECO_WORK)/results/asap7/admission_bank/base/6_routed.spef \
+	  ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb FUNC_SDC=$(FLOW_SDC) \
+	  ECO_EDITS="$(PROJECT_ROOT)/flow/eco_clock_slew.tcl" ECO_CLOCK_SLEW=$(call backend_variable,ECO_CLOCK_SLEW) \
+	  openroad -no_init -threads $(BACKEND_CORES) -exit $(PROJECT_ROOT)/flow/eco.tcl \
+	  > $(FLOW_WORK)/logs/asap7/admission_bank/base/5_4_eco.log 2>&1,eco)
 	touch $@
 
 # The final stage is the stock one split in three, so that extraction runs

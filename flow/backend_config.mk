@@ -34,6 +34,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/detail_route.tcl
 
+# ECO
+# Clock pin slew (ps) at TT that the ECO's flavour swap works to, under the
+# 60 ps limit by the margin that the swap's own estimate needs.
+export ECO_CLOCK_SLEW = 55
+
 # FINISHING
 # Setup margin (ps) that the flavour swap on the routed layout works to.
 export FINAL_SETUP_MARGIN = 5

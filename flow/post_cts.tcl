@@ -242,9 +242,10 @@ proc repeat_long_wires {nets cell limit} {
     if {$leaf || $far <= $limit * $dbu} continue
     if {[distance $from $to] <= $limit * $dbu} {
       # The loads' centre is near but some loads are not: those beyond the
-      # limit get a repeater of their own at their centre. On the first full
-      # run a repeater drove leaf buffers up to 78 um away, whose inputs saw
-      # 86 ps of slew at TT once routed.
+      # limit get a repeater of their own, one limit's length toward their
+      # centre, and more repeaters on the way if they are still far. On the
+      # first full run a repeater drove leaf buffers up to 78 um away, whose
+      # inputs saw 86 ps of slew at TT once routed.
       set outer {}
       set sum_x 0
       set sum_y 0
@@ -256,7 +257,10 @@ proc repeat_long_wires {nets cell limit} {
         incr sum_y [lindex $at 1]
       }
       if {[llength $outer] == [llength $loads]} continue
-      set at [list [expr {$sum_x / [llength $outer]}] [expr {$sum_y / [llength $outer]}]]
+      set centre [list [expr {$sum_x / [llength $outer]}] [expr {$sum_y / [llength $outer]}]]
+      set step [expr {min(1.0, $limit * $dbu / double(max(1, [distance $from $centre])))}]
+      set at [list [expr {[lindex $from 0] + $step * ([lindex $centre 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $step * ([lindex $centre 1] - [lindex $from 1])}]]
       set buffer [insert_buffer -load_pins $outer -buffer_cell $cell \
         -location [microns $at] -buffer_name clk_repeater -net_name clk_repeater_net]
       lappend nets [driven_net [sta::sta_to_db_inst $buffer]]

@@ -89,6 +89,7 @@ proc port_buffer {block bterm flop chain} {
   if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
     set driver [[lindex $iterms 0] getInst]
     if {[string match BUF* [[$driver getMaster] getName]]} {
+      connect_supplies $block $driver
       $driver setDoNotTouch 1
       return
     }
@@ -106,7 +107,19 @@ proc port_buffer {block bterm flop chain} {
   lassign [$flop getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  connect_supplies $block $buffer
   $buffer setDoNotTouch 1
+}
+
+# global_connect leaves dont_touch cells alone, so their supply pins are
+# joined here, before the mark.
+proc connect_supplies {block inst} {
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER { $iterm connect [$block findNet VDD] }
+      GROUND { $iterm connect [$block findNet VSS] }
+    }
+  }
 }
 
 # FLOPS BY CLOCK

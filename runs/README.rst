@@ -85,3 +85,36 @@ a typical view only, so every figure that includes its paths is an estimate.
      - 69,813
      - 8,526 cells
      - Placement of the freeze candidate
+   * - freeze1p
+     - as freeze1, final stage of ``543dacb``
+     - GDS; routing, drc and lvs checks only
+     - +6.2 final
+     - 0
+     - +11.0 final
+     - 0
+     - 0 in the sign-off's routing and drc checks (freeze1: 8,444 corner-spacing and 15,680 min-area router-check markers)
+     - 69,813
+     - 8,526 cells
+     - Final stage without extraction losses
+   * - names
+     - ``d8f3376``, synthesis of ``543dacb``
+     - floorplan; rtl check only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 64,894 before scan
+     - 10,394 synthesised
+     - Register names for the comparison with the RTL
+   * - freeze2
+     - ``d8f3376``, flow of ``543dacb``
+     - GDS, full sign-off (grid and ir fail)
+     - +23.5 after the tree, +10.3 at global route, +6.5 final
+     - 0
+     - +22.1 after the tree, +24.0 at global route, +15.5 final
+     - 0
+     - 0 router markers, 0 antenna (detailed route, 3,461 s)
+     - 70,095
+     - 8,564 cells
+     - Full pass of the frozen RTL
