@@ -52,7 +52,7 @@ $(FLOW_STAMPS)/final.key: $(ROUTED) FORCE
 	@$(call flow_key,cat $(ROUTED_KEY) $(FINAL_FILES); $(call backend_section,FINISHING); echo '$(BACKEND_FILL)')
 
 $(FLOW_STAMPS)/eco.key: FORCE
-	@test -f $(ECO_WORK)/stamps/route.done || { echo "no routed run $(ECO_FROM)"; exit 1; }
+	$(MAKE) --no-print-directory route RUN=$(ECO_FROM) ECO_FROM=
 	@$(call flow_key,cat $(ECO_WORK)/stamps/route.key $(ECO_FILES); $(call backend_section,ECO))
 
 $(FLOW_STAMPS)/gds.key: $(FLOW_STAMPS)/final.done FORCE

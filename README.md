@@ -10,43 +10,48 @@ written in SystemVerilog and implemented flat on ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, with ten 1R1W 128x64 register
 file macros.
 
-![Placement of run freeze1](runs/freeze1_place.png)
+![Final layout of run freeze2](runs/freeze2_final.png)
 
-The picture is the placed design of run freeze1 (Placement of the freeze
-candidate): lane 0's
-memories along the north edge, lane 1's along the south edge, the pool file
-between them.
+The picture is the routed design of run freeze2 (Full pass of the frozen
+RTL): lane 0's memories in the north-west, lane 1's in the south-west, the
+pool file in the band between them and the lanes' logic to the east. The
+straps are the M5 to M9 power grid.
 
 ## Status
 
-The design is **not signed off**. Bench figures come from the RTL of commit
-`d8f3376`; flow figures come from run freeze1 (that RTL with the flow of
-commit `f342211`), unless a row names another run.
+The design is **not signed off**. Bench figures come from the frozen RTL
+(commit `d8f3376`). Flow figures come from run freeze2e, the ECO stage of
+the flow of commit `bbadd70` on run freeze2 (that RTL with the flow of
+commit `543dacb`), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained events a cycle during a migration | 2.0 | 2.000 | bench `test=workload` |
 | Migration under full uniform load | 1,000 cycles | 287 cycles | bench `test=workload` |
 | Verdict latency | 6 cycles | 5 cycles | every bench run |
-| Instances before scan | about 48,000 | 64,937 at 8 pools (the smallest accepted) | flow run freeze1 |
-| Utilisation at floorplan | 52% | 52.9% | flow run freeze1 (second floorplan) |
-| Outline | 1.4:1 | core 166.32 x 118.8 um (1.400:1) | flow run freeze1 (second floorplan) |
-| Setup at SS, placed, ideal clocks | within 5% of the period (-59 ps) | +14.5 ps | flow run freeze1 (first outline) |
-| Setup and hold after the clock tree | 0 ps | +23.0 ps, +21.1 ps | flow run freeze1 |
-| Setup and hold at global route, overflow | 0 ps, 0 | +1.8 ps, +25.0 ps, 0 | flow run freeze1 |
-| SLVT share | at most 28% | 13.4% placed | flow run freeze1 |
-| Setup and hold, final layout (extracted) | 0 ps | +6.2 ps, +11.0 ps | flow run freeze1 |
-| Router markers, antenna | 0 | 0, 0 | flow run freeze1 |
-| Skew within `clk_core` | 80 ps | 74.0 ps SS, 62.2 ps TT, 56.0 ps FF | own clock report, run freeze1 |
-| Clock slew at TT | 60 ps | 86.3 ps worst, 37 of 6,849 tree pins over (fails) | own clock report, run freeze1 |
-| Sign-off slack, every mode and corner | 0 ps | 36 of 36 items pass | signoff, run freeze1 |
-| Idle to full standard-cell power | at most 15% | not yet measured on the final netlist | |
-| Sign-off, frozen design | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; rtl, structure, crossings, routing, drc, lvs, electrical and record fail | signoff, run freeze1 |
-| Static IR drop | 2.5% per rail | 0.97% | signoff ir, run freeze1 |
+| Line and branch coverage | 90% | 99.8%, 99.7% | signoff coverage, RTL |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (fails), 19 of 20 | signoff mutants, RTL |
+| Instances before scan | about 48,000 | 64,894 at 8 pools (the smallest accepted) | synthesis of freeze2 |
+| Utilisation at floorplan | 52% | 52.9% | floorplan check, freeze2 |
+| Outline | 1.4:1 | core 166.32 x 118.8 um (1.400:1) | floorplan check, freeze2 |
+| Setup and hold after the clock tree | 0 ps | +23.5 ps, +22.1 ps | freeze2 |
+| Setup and hold at global route, overflow | 0 ps, 0 | +10.3 ps, +24.0 ps, 0 | freeze2 |
+| Router markers, antenna | 0 | 0, 0 | freeze2 |
+| Sign-off setup and hold, every mode and corner | 0 ps | +6.5 ps (func, SS), +15.5 ps (FF); 36 of 36 items pass | signoff slack, freeze2e |
+| Skew within `clk_core`, memory clock pins included | 80 ps | 66.8 ps SS, 54.2 ps TT, 50.9 ps FF | own clock report, freeze2e |
+| Clock pin slew at TT | 60 ps | 65.6 ps at one of 7,113 tree pins (fails) | own clock report, freeze2e |
+| SLVT share of instances | at most 28% | 11.8% | own script, freeze2 |
+| Idle to full standard-cell power, SRAMs excluded | at most 15% | 5.0% (0.578 mW idle, 11.65 mW full) | own script, freeze2 |
+| Scan shift through every chain, final netlist | all chains | all eight chains, 0 of 256 bits wrong | own script, freeze2 |
+| Control outputs known after reset (four-state) | none unknown | none unknown | `make xcheck`, RTL |
+| Static IR drop | 2.5% per rail | 0.94% VDD, 0.97% VSS | signoff ir, freeze2e |
+| Sign-off, frozen design | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open (pending) | signoff, freeze2e |
 | Sign-off, ECO | SIGNOFF PASS | not started | |
 
-Figures that include memory paths rest on the macro's typical-only timing
-view with a 10% derate and are estimates.
+Flat timing across a hierarchy does not apply: the bank is a single flat
+level. Figures that include memory paths rest on the macro's typical-only
+timing view with a 10% derate and are estimates; so are the power and IR
+figures, which count the memory only as its Liberty view states.
 
 ## RTL freeze
 
@@ -64,27 +69,25 @@ Closed:
 - Murphi models of the migration protocol and of one lane's pipeline, each
   with deliberate faults that they catch (Migration protocol models).
 - Full RTL at 8 pools and the self-checking testbench with its reference
-  model: `signoff run ... --only lock,design,bench` passes; coverage passes.
-- Constraints by mode and the flow through global placement on the designed
-  floorplan, with scan chains stitched and the floorplan check.
+  model; bench, coverage and gatesim pass.
+- The frozen RTL routed to GDS (runs freeze2 and freeze2e) with every
+  sign-off check but mutants passing on freeze2e: rtl, equiv, crossings,
+  slack in both modes at every corner, electrical, routing, drc, lvs, grid,
+  ir and power among them. `runs/signoff.csv` is recorded from that run.
+- Our own scripts run in `make signoff`, each with a failing case in
+  `tests/cases/`.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Mutants: the bench catches fewer than 26 of 30 in the draw over all
-  modules; better tests are in progress.
-- Sign-off of run freeze1 (GDS built): slack, gatesim, equiv, ir, power
-  and clocks pass; rtl, crossings, routing and drc (corner spacing),
-  lvs and electrical fail and stand in `signoff/pending`; structure is
-  answered under allow but not yet rerun.
-- Our own scripts for clock slew, SLVT share, power ratio and scan shift
-  have not yet finished on run freeze1. On a routed copy of the earlier base
-  placement they gave skew 59.7 ps, SLVT 12.2%, an idle-to-full ratio of
-  4.8%, scan shift through all eight chains, and one memory clock pin at
-  62.4 ps of slew against 60 ps at TT.
-- The late kit update (ECO) has not been started.
+- Mutants: 24 of 30 caught in the draw over all modules, against 26. The
+  six survivors, and one in the control draw, change no port in a way that
+  the interface fixes (Limits of the bench, in Admission bank testbench).
+- Clock pin slew at TT: one pin at 65.6 ps on freeze2e. The tree step now
+  chains repeaters toward far loads; run freeze3 takes that change.
 - The instance count is 35% over the 48,000 estimate even at the smallest
   accepted pool count; the scan engine's row search (about 8,000 cells a
   lane) is the largest share after the pool file.
+- The late kit update (ECO) has not been started.
 
 ## Tools
 
@@ -101,8 +104,9 @@ make ci
 
 It runs `signoff run signoff/admission_bank.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, `signoff run --early` on the placed
-database, the floorplan and scan check (and its failing case), and the
-four-state check. `.ci/run` calls it.
+database, the failing case of the register renaming after synthesis, the
+floorplan and scan check (and its failing case), and the four-state check.
+`.ci/run` calls it.
 
 ## Other targets
 
@@ -110,6 +114,8 @@ four-state check. `.ci/run` calls it.
 | --- | --- |
 | `make synth floorplan place` | front end, in `build/flow/$(RUN)` (default `base`) |
 | `make cts route final gds views` | back end and hand-off views |
+| `make gds RUN=new ECO_FROM=run` | ECO stage (`flow/eco.tcl`) on the routed database of `run`, then the final stage and GDS |
+| `make signoff RUN=run` | every stage to GDS and views, the full `signoff run`, and our own scripts with their failing cases (hours; outside CI) |
 | `make model` | both Murphi models (rumur) |
 | `make model-faults` | each deliberate model fault must fail |
 | `make xcheck` | four-state Icarus check of the control outputs after reset |
