@@ -118,5 +118,48 @@ only far load, 80 um from its driver, so the wire stayed long. Repeaters now
 go one wire limit at a time toward their loads (run freeze3). Swapping the
 driver for its SLVT twin in the ECO stage moved the pin only to 65.6 ps.
 
+ECO stage (run freeze2e)
+------------------------
+
+Run freeze2e applies the ECO stage (``flow/eco.tcl``, commit ``bbadd70``)
+to freeze2's routed database and then makes the final stage and the GDS
+again. The stage joins open supply pins and gives a clock net's driver its
+SLVT twin where the net's pins see more than 55 ps at TT.
+
+::
+
+    [INFO FLW-1003] Clock net clk_repeater_net10182: 66.6 ps, driver clk_repeater10183 now BUFx16f_ASAP7_75t_SL.
+    [INFO FLW-1004] Swapped 3 clock drivers, worst clock pin slew 65.6 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - freeze2
+     - freeze2e
+   * - sign-off verdict
+     - FAIL: grid, ir
+     - OPEN: mutants only (pending)
+   * - checks passed
+     - 25
+     - 27
+   * - setup, hold (sign-off)
+     - +6.5 ps, +15.5 ps
+     - +6.5 ps, +15.4 ps
+   * - static IR drop
+     - not counted
+     - 0.94% VDD, 0.97% VSS
+   * - skew SS, TT, FF
+     - 69.2, 58.5, 53.4 ps
+     - 66.8, 54.2, 50.9 ps
+   * - clock pin slew at TT
+     - 66.6 ps, 1 pin over
+     - 65.6 ps, 1 pin over
+
+The flavour swap cannot mend a wire that is too long, so the one slew miss
+stays open on freeze2e. ``runs/signoff.csv`` was written by
+``signoff run signoff/admission_bank.toml -D run=freeze2e --record``
+(out folder ``build/signoff/freeze2e``).
+
 Memory paths rest on the macro's typical-only view with a 10% derate, so
 the slack figures that include them are estimates.
