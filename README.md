@@ -10,19 +10,20 @@ written in SystemVerilog and implemented flat on ASAP7 with
 OpenROAD-flow-scripts and our own Tcl hooks, with ten 1R1W 128x64 register
 file macros.
 
-![Final layout of run freeze2](runs/freeze2_final.png)
+![Final layout of run freeze3e](runs/freeze3e_final.png)
 
-The picture is the routed design of run freeze2 (Full pass of the frozen
-RTL): lane 0's memories in the north-west, lane 1's in the south-west, the
+The picture is the routed design of run freeze3e (Second full
+pass): lane 0's memories in the north-west, lane 1's in the south-west, the
 pool file in the band between them and the lanes' logic to the east. The
 straps are the M5 to M9 power grid.
 
 ## Status
 
 The design is **not signed off**. Bench figures come from the frozen RTL
-(commit `d8f3376`). Flow figures come from run freeze2e, the ECO stage of
-the flow of commit `bbadd70` on run freeze2 (that RTL with the flow of
-commit `543dacb`), unless a row names another run.
+(commit `d8f3376`). Flow figures come from run freeze3e, the ECO stage of
+the flow of commit `bbadd70` on run freeze3 (that RTL with the flow of
+commit `bbadd70`, synthesis and floorplan of run freeze2), unless a row
+names another run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -34,18 +35,18 @@ commit `543dacb`), unless a row names another run.
 | Instances before scan | about 48,000 | 64,894 at 8 pools (the smallest accepted) | synthesis of freeze2 |
 | Utilisation at floorplan | 52% | 52.9% | floorplan check, freeze2 |
 | Outline | 1.4:1 | core 166.32 x 118.8 um (1.400:1) | floorplan check, freeze2 |
-| Setup and hold after the clock tree | 0 ps | +23.5 ps, +22.1 ps | freeze2 |
-| Setup and hold at global route, overflow | 0 ps, 0 | +10.3 ps, +24.0 ps, 0 | freeze2 |
-| Router markers, antenna | 0 | 0, 0 | freeze2 |
-| Sign-off setup and hold, every mode and corner | 0 ps | +6.5 ps (func, SS), +15.5 ps (FF); 36 of 36 items pass | signoff slack, freeze2e |
-| Skew within `clk_core`, memory clock pins included | 80 ps | 66.8 ps SS, 54.2 ps TT, 50.9 ps FF | own clock report, freeze2e |
-| Clock pin slew at TT | 60 ps | 65.6 ps at one of 7,113 tree pins (fails) | own clock report, freeze2e |
-| SLVT share of instances | at most 28% | 11.8% | own script, freeze2 |
-| Idle to full standard-cell power, SRAMs excluded | at most 15% | 5.0% (0.578 mW idle, 11.65 mW full) | own script, freeze2 |
-| Scan shift through every chain, final netlist | all chains | all eight chains, 0 of 256 bits wrong | own script, freeze2 |
+| Setup and hold after the clock tree | 0 ps | +23.6 ps, +22.1 ps | freeze3 |
+| Setup and hold at global route, overflow | 0 ps, 0 | +20.1 ps, +22.7 ps, 0 | freeze3 |
+| Router markers, antenna | 0 | 0, 0 | freeze3 |
+| Sign-off setup and hold, every mode and corner | 0 ps | +12.0 ps (func, SS), +16.5 ps (FF); 36 of 36 items pass | signoff slack, freeze3e |
+| Skew within `clk_core`, memory clock pins included | 80 ps | 77.4 ps SS, 62.4 ps TT, 54.6 ps FF | own clock report, freeze3e |
+| Clock pin slew at TT | 60 ps | 61.4 ps and 60.3 ps at two memory clock pins of 7,113 tree pins (fails) | own clock report, freeze3e |
+| SLVT share of instances | at most 28% | 11.6% | own script, freeze3e |
+| Idle to full standard-cell power, SRAMs excluded | at most 15% | 4.9% (0.575 mW idle, 11.65 mW full) | own script, freeze3e |
+| Scan shift through every chain, final netlist | all chains | all eight chains, 0 of 256 bits wrong | own script, freeze3e |
 | Control outputs known after reset (four-state) | none unknown | none unknown | `make xcheck`, RTL |
-| Static IR drop | 2.5% per rail | 0.94% VDD, 0.97% VSS | signoff ir, freeze2e |
-| Sign-off, frozen design | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open (pending) | signoff, freeze2e |
+| Static IR drop | 2.5% per rail | 0.94% VDD, 0.97% VSS | signoff ir, freeze3e |
+| Sign-off, frozen design | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open (pending) | signoff, freeze3e |
 | Sign-off, ECO | SIGNOFF PASS | not started | |
 
 Flat timing across a hierarchy does not apply: the bank is a single flat
@@ -70,10 +71,11 @@ Closed:
   with deliberate faults that they catch (Migration protocol models).
 - Full RTL at 8 pools and the self-checking testbench with its reference
   model; bench, coverage and gatesim pass.
-- The frozen RTL routed to GDS (runs freeze2 and freeze2e) with every
-  sign-off check but mutants passing on freeze2e: rtl, equiv, crossings,
+- The frozen RTL routed to GDS (runs freeze2, freeze2e, freeze3 and
+  freeze3e) with every sign-off check but mutants passing on freeze2e and
+  freeze3e: rtl, equiv, crossings,
   slack in both modes at every corner, electrical, routing, drc, lvs, grid,
-  ir and power among them. `runs/signoff.csv` is recorded from that run.
+  ir and power among them. `runs/signoff.csv` is recorded from freeze3e.
 - Our own scripts run in `make signoff`, each with a failing case in
   `tests/cases/`.
 
@@ -82,8 +84,11 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Mutants: 24 of 30 caught in the draw over all modules, against 26. The
   six survivors, and one in the control draw, change no port in a way that
   the interface fixes (Limits of the bench, in Admission bank testbench).
-- Clock pin slew at TT: one pin at 65.6 ps on freeze2e. The tree step now
-  chains repeaters toward far loads; run freeze3 takes that change.
+- Clock pin slew at TT: two memory clock pins at 61.4 and 60.3 ps on
+  freeze3e (60 ps). Their buffers stand at the mouth of the cell-free pin
+  channel, 34 um from the pins, and the wire sets the slew; a buffer beside
+  the pin needs an opening in the channel blockage (Second full pass). The
+  skew at SS, 77.4 ps, is close to its 80 ps limit.
 - The instance count is 35% over the 48,000 estimate even at the smallest
   accepted pool count; the scan engine's row search (about 8,000 cells a
   lane) is the largest share after the pool file.
