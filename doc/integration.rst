@@ -224,7 +224,10 @@ for comparison only.
      - final Verilog netlist with scan
    * - SPEF
      - parasitics extracted with the kit update's rules (12% more
-       capacitance on M1 to M5)
+       capacitance on M1 to M5). The kit has a single set of extraction
+       rules, so the three files (``admission_bank_SS.spef``, ``_TT`` and
+       ``_FF``) come from the same rules and hold the same wire values. They
+       differ in name only, and the corners differ in their cells.
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 

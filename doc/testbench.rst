@@ -574,6 +574,17 @@ derived from the interface, each of which passes on the design and on the
 mutant. They stay in the bench, since each checks a rule that was not
 checked before.
 
+The sign-off replaces a mutant that a proof shows to change no output, and
+keeps it as a survivor when the proof is undecided. None of the seven was
+proved equivalent (the mutants check reports "0 others proved
+equivalent"). Each proof runs under a CPU limit of 20 s (``prlimit
+--cpu=20`` in the command file beside its log), and the logs of all seven
+proofs under the check's ``mutants/proofs`` folder are empty, so every one
+was stopped before it reached a verdict. For mutant 11 the sign-off's
+separate analysis of memory reads that no output uses ended in the first
+frame with a difference, so that mutant was not set aside either. These
+figures come from ``make bench`` on release 1.0's bench.
+
 Copy order (4, 20 and 27)
   Mutant 4 holds the ``ahead`` bit of row 59 of lane 1's odd bank at 0
   (``ab_scan.sv`` line 175), so that row is copied after the cursor wraps.
