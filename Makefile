@@ -43,7 +43,10 @@ signoff_timing_views = rm -rf build/flow/$(1)/views/signoff_timing && \
 frozen:
 	$(MAKE) gds views $(FROZEN_VARS)
 
-kit:
+# The ECO waits for the whole frozen build, so that with make -j2 the
+# frozen design's sign-off and the ECO run side by side and never build the
+# frozen run twice at once.
+kit: frozen
 	$(MAKE) gds views $(KIT_VARS)
 
 signoff: signoff-frozen signoff-kit

@@ -187,3 +187,17 @@ signoff-scripts-bad: power-ratio
 	  $(FLOW_RESULTS)/scan_chains.txt $(SCRIPT_WORK)/scan_shift_bad
 	$(CORNER_LIBS) $(PROJECT_ROOT)/tests/cases/power_ratio_bad/run.sh $(FINAL_ODB) $(FINAL_SPEF) \
 	  $(SCRIPT_WORK)/power $(SCRIPT_WORK)/power_ratio_bad
+
+# CLOCK TREE AND SETUP FIGURES
+# Figures of one stage's database as it stands (STAGE is cts, grt, final or
+# power), so the target rebuilds nothing. The power stage reads the
+# workload activity that power-ratio leaves in its work folder.
+CLOCK_FIGURES_WORK = $(PROJECT_ROOT)/build/measure/$(RUN)
+CLOCK_ACTIVITY ?= $(SCRIPT_WORK)/power/workload.vcd
+
+.PHONY: clock-figures
+
+clock-figures:
+	@$(CORNER_LIBS) CLOCK_DELAY_BUFFER=$(call backend_variable,CLOCK_DELAY_BUFFER) FIGURES_SDC=$(FLOW_SDC) \
+	  FIGURES_ACTIVITY=$(CLOCK_ACTIVITY) FIGURES_SCOPE=ab_tb/dut \
+	  $(PROJECT_ROOT)/scripts/clock_figures.sh "$(STAGE)" $(RUN) $(FLOW_RESULTS) $(CLOCK_FIGURES_WORK)

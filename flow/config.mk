@@ -79,7 +79,6 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/open_clock_rows.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl

@@ -279,9 +279,9 @@ proc repeat_long_wires {nets cell limit} {
 }
 
 # ROOT AND TRUNK
-# A root buffer beside the clk_core pin drives the gates and the free-running
-# registers' tree. Each gate gets a strong buffer beside it to drive the
-# wire out to its own subtree.
+# A root buffer beside the clk_core pin drives the trunk out to the clock
+# gates, which stand at the centres of their sinks, and the head of the
+# free-running registers' tree.
 set port_net [[$block findBTerm clk_core] getNet]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -300,13 +300,7 @@ estimate_parasitics -placement
 set branches [dict create]
 foreach entry $::clock_gate_pins {
   set gate [$block findInst [lindex $entry 0]]
-  set gated [driven_net $gate]
-  dict set branches [$gate getName] $gated
-  if {[llength [$gated getITerms]] < 2} continue
-  lassign [$gate getLocation] x y
-  insert_buffer -net [get_nets [$gated getName]] -buffer_cell $tree_buffer \
-    -location [microns [list [expr {$x + [[$gate getMaster] getWidth]}] $y]] \
-    -buffer_name clk_gate_trunk -net_name clk_gate_trunk_net
+  dict set branches [$gate getName] [driven_net $gate]
 }
 
 foreach iterm [$trunk getITerms] {
@@ -318,13 +312,99 @@ foreach iterm [$trunk getITerms] {
   break
 }
 
+# TAPS AND TRUNK
+# The gates of each region hang on a tap buffer at their centre. A spine
+# runs east from the root along the pin's row with a repeater every hop,
+# and each tap's line leaves the spine at the last repeater short of its
+# column, with repeaters of its own every hop. The root then drives only
+# the spine and the lines of the western taps. Lines of their own from the
+# root loaded it with about 270 um of wire, which gave the first repeaters
+# 52 ps of slew at SS.
+set core [$block getCoreArea]
+set columns $::env(CLOCK_REGIONS_X)
+set region_rows $::env(CLOCK_REGIONS_Y)
+set hop [expr {$::env(CLOCK_TRUNK_HOP) * $dbu}]
+set trunk_buffer $::env(CLOCK_TRUNK_BUFFER)
+set regions [dict create]
+foreach entry $::clock_gate_pins {
+  set gate [$block findInst [lindex $entry 0]]
+  lassign [$gate getLocation] x y
+  set column [expr {min($columns - 1, max(0, ($x - [$core xMin]) * $columns / [$core dx]))}]
+  set row [expr {min($region_rows - 1, max(0, ($y - [$core yMin]) * $region_rows / [$core dy]))}]
+  dict lappend regions [expr {$row * $columns + $column}] $gate
+}
+set root_px [expr {round($root_x * $dbu)}]
+set root_py [expr {round($root_y * $dbu)}]
+
+# A line of repeaters from a point on the spine to a buffer, along an L
+# with the horizontal leg first. It returns the line's first input pin.
+proc trunk_line {from to first cell hop} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set length [distance $from $to]
+  set steps [expr {max(1, int(ceil($length / double($hop))))}]
+  set run_x [expr {abs($to_x - $from_x)}]
+  set pin $first
+  set added 0
+  for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+    set along [expr {$length * $step / double($steps)}]
+    if {$along <= $run_x} {
+      set point [list [expr {$from_x + ($to_x >= $from_x ? 1 : -1) * $along}] $from_y]
+    } else {
+      set point [list $to_x [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($along - $run_x)}]]
+    }
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -location [microns $point] \
+      -buffer_name clk_trunk -net_name clk_trunk_net]
+    set pin [get_pins [get_full_name $buffer]/A]
+    incr added
+  }
+  return [list $pin $added]
+}
+
+set spine [dict create]
+set lines 0
+set repeaters 0
+dict for {region gates} $regions {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [$gate getName]/CLK]
+  }
+  set tap_point [list [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]]
+  set tap [insert_buffer -load_pins $pins -buffer_cell $trunk_buffer -location [microns $tap_point] \
+    -buffer_name clk_tap -net_name clk_tap_net]
+  set node [expr {max(0, int(([lindex $tap_point 0] - $root_px) / $hop))}]
+  set from [list [expr {$root_px + $node * $hop}] $root_py]
+  lassign [trunk_line $from $tap_point [get_pins [get_full_name $tap]/A] $trunk_buffer $hop] pin added
+  dict lappend spine $node $pin
+  incr repeaters $added
+  incr lines
+}
+set last [lindex [lsort -integer [dict keys $spine]] end]
+set next {}
+for {set node $last} {$node >= 1} {incr node -1} {
+  set loads $next
+  if {[dict exists $spine $node]} {
+    lappend loads {*}[dict get $spine $node]
+  }
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer \
+    -location [microns [list [expr {$root_px + $node * $hop}] $root_py]] -buffer_name clk_spine -net_name clk_spine_net]
+  set next [list [get_pins [get_full_name $buffer]/A]]
+  incr repeaters
+}
+estimate_parasitics -placement
+
 set nets {}
 dict for {name net} $branches {
   lappend nets {*}[tree_nets $net]
 }
-set repeaters [repeat_long_wires $nets $tree_buffer $wire_limit]
+incr repeaters [repeat_long_wires $nets $tree_buffer $wire_limit]
 estimate_parasitics -placement
-utl::info FLW 960 "Root, gate trunks and $repeaters repeaters built."
+utl::info FLW 960 "Root, spine, $lines tap lines and $repeaters repeaters built."
 
 # LEAVES OF THEIR OWN
 # The builder hangs a few sinks straight on inner tree nets, where they see
@@ -502,7 +582,7 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
   }
 }
 set leaves {}
-set nets {}
+set nets [tree_nets $trunk]
 dict for {name net} $branches {
   lappend leaves {*}[leaf_buffers $net]
   lappend nets {*}[tree_nets $net]
@@ -528,7 +608,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   estimate_parasitics -placement
-  if {![llength $early]} break
+  if {![llength $early] || $round >= $::env(CLOCK_LEAF_DELAY_ROUNDS)} break
   foreach leaf $early {
     insert_buffer -load_pins [sta_pin [input_iterm $leaf]] -buffer_cell $delay_buffer \
       -location [microns [$leaf getLocation]] -buffer_name clk_delay -net_name clk_delay_net
