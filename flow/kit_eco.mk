@@ -21,7 +21,7 @@ $(FLOW_STAMPS)/kit.done: $(FLOW_STAMPS)/kit.key
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
 	$(call flow_timed,$(CORNER_LIBS) KIT_IN=$(KIT_START)/6_final.odb KIT_FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	  KIT_SET_RC=$(KIT_PLATFORM)/setRC.tcl KIT_DONT_USE=$(KIT_PLATFORM)/dont_use.tcl KIT_BANNED=$(KIT_PLATFORM)/banned.txt \
-	  KIT_SETUP_MARGIN=$(call backend_variable,KIT_SETUP_MARGIN) KIT_HOLD_MARGIN=$(call backend_variable,KIT_HOLD_MARGIN) \
+	  KIT_PORT_BUFFER=$(call backend_variable,SCAN_PORT_BUFFER) KIT_SETUP_MARGIN=$(call backend_variable,KIT_SETUP_MARGIN) KIT_HOLD_MARGIN=$(call backend_variable,KIT_HOLD_MARGIN) \
 	  SLEW_MARGIN=$(call backend_variable,SLEW_MARGIN) CAP_MARGIN=$(call backend_variable,CAP_MARGIN) \
 	  KIT_FIGURES=$(BACKEND_REPORTS)/kit_figures.txt KIT_PLACED=$(FLOW_RESULTS)/5_1_kit.odb KIT_OUT=$(FLOW_RESULTS)/5_2_route.odb \
 	  FUNC_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORTS_DIR=$(BACKEND_REPORTS) PROJECT_ROOT=$(PROJECT_ROOT) \

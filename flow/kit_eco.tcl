@@ -51,6 +51,36 @@ dict for {change count} $swapped {
 }
 legalise_changed $block $start_insts
 
+# PORT BUFFERS
+# An input port whose net reaches logic with no buffer between gets one
+# beside the port. In the frozen design of run freeze6, scan_in[5] fed its
+# chain's first flip-flop directly, because no hold buffer stood there, and
+# the sign-off's port_buffers item failed on it.
+estimate_parasitics -placement
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(KIT_PORT_BUFFER) \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_buffer_net
+  utl::info FLW 1108 "Port [$bterm getName] reached logic directly and now has a buffer."
+  incr port_buffers
+}
+legalise_changed $block $start_insts
+
 # REPAIR AT THE NEW CAPACITANCE
 # The repair times every net on placement estimates with the new layer RC.
 # On the routed layout the resizer's global-route estimates failed on nets
