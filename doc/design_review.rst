@@ -273,3 +273,101 @@ buffers' distance to the memory clock pins (1.6 to 2.8 um), the stop on a
 banned cell with no legal twin, the legalisation of the 5,201 wider scan
 flip-flops, the net signature that picks the nets to route again, and the
 ``[frozen]`` keep list against what the ECO changes.
+
+Release 1.1 clock tree
+----------------------
+
+The tree by region (Admission bank plan, Clock tree) was checked on the
+scripts and on the tree and global-route databases of run freeze5, which
+has the same tree stage as freeze6: every clone's inputs traced back to its
+gate's drivers, every sink walked from the clock port in the placed and
+the later databases, and the slews, enable checks and memory clock pins
+timed at SS on estimates. The routed database was not part of this check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clones take their gate's enable and test enable nets as they
+       are. The two migration gates share one ``NAND2x1`` enable driver,
+       which then drives seven gates across the die: 866 ps of slew at
+       ``ENA`` against the 320 ps limit, and 30 slew and 1 capacitance
+       violations in the tree stage's database. The stage's enable checks
+       and repair run on those edges.
+     - serious
+     - Open in the tree stage. Global route's repair buffers the nets, and
+       its database has no violation and at least 136 ps of enable slack.
+       The next flow change repairs the enable nets right after cloning.
+     - ``report_check_types`` on the tree stage's and global route's
+       databases; sign-off ``electrical`` and ``slack`` on the routed run
+   * - F2
+     - The root and the first spine repeater drive about 92 and 94 um of
+       wire, and give 47 to 49 ps of slew at SS on estimates against the
+       35 ps target, with both already ``BUFx16f``. The tree slew step
+       counts them as sized up and says nothing. With every tree cell in
+       SLVT, the clock-slew ECO stage has no faster twin left to swap in.
+     - risk
+     - Open. The routed clock pin slew at TT is the measure (own clock
+       report). The next flow change splits the root's load and warns when
+       the largest size misses the target.
+     - own clock report on the routed run
+   * - F3
+     - Memory clock leaves are hung after the long-wire repeaters, and
+       some are driven from 57 to 68 um away. Eight of the 20 memory clock
+       pins are more than 10 ps early against the mean of all sinks (at
+       most 22.4 ps at global route), where the plan aims at no offset.
+     - minor
+     - Open. Skew stays within the limit (own clock report). The next
+       flow change hangs the memory leaves before the long-wire step.
+     - own clock report on the routed run
+   * - F4
+     - Moving outlying sinks to nearer leaves emptied one leaf of the
+       free-running tree (``clkbuf_4_3_0_clk_core``), which is then clocked
+       with no load. One free-running sink stands 54 um from its leaf,
+       beyond the 30 um reach, because its branch has no nearer leaf.
+     - minor
+     - Open. The next flow change removes emptied leaves.
+     - clock figures, tree cells by role
+   * - F5
+     - The new tree buffers have no supply connections until the final
+       stage's global connection (11,046 unconnected supply pins in the
+       tree stage's database, 15,732 in freeze4's).
+     - note
+     - As in release 1.0: the final stage joins them.
+     - sign-off ``lvs`` and ``grid`` on the routed run
+   * - F6
+     - The plan's cell target halved 1,231 cells, which include the
+       ``clk_cfg`` tree's 17. A comment in ``flow/cts.tcl`` places each
+       clone at the centre of its sinks with the memory clock pins, while
+       the tree builder moves it to its flip-flops' bounding-box centre.
+     - minor
+     - The plan gives both counts (1,214 on ``clk_core``). The comment is
+       corrected with the next change to the tree stage, since it is part
+       of the stage's inputs.
+     - none needed
+   * - F7
+     - Found by the sign-off of freeze6, not by the review: ``scan_in[5]``
+       feeds its chain's first flip-flop with no buffer between
+       (``port_buffers``). Scan stitching buffers every scan output but no
+       scan input. In release 1.0 a hold buffer stood on every scan input,
+       and with the new tree's skew hold repair put none on this one.
+     - serious
+     - The kit-update ECO buffers every input port whose net reaches logic
+       directly. The frozen design keeps the miss on its pending row until
+       scan stitching buffers every scan input in the next frozen run.
+     - sign-off ``electrical`` on kit6 and on freeze6
+
+The same check found sound: the clones' enable and test enable trace to
+their gates' drivers (27 of 27), every ``SE`` reaches ``scan_en``, all 5,223
+sinks sit under the same gate family as before or under none (120
+free-running), no sink is reached through two gates, each gate stands
+within 1.2 um of its flip-flops' bounding-box centre, enable hold is at
+least 138 ps, and on a netlist of the global-route database the scan shift
+script passes on all eight chains and every enable holds 0 through the
+idle window of the bench.

@@ -521,30 +521,104 @@ it had done before its reset is then done a second time.
 Clock tree
 ----------
 
-``clk_core`` enters mid-west, between the two lanes' pin groups. The root
-drives a short trunk to the seven clock gates, which are placed together at
-the west end of the pool file band so that every idle subtree stops whole
-at its root. With no events and no migration only the trunk and the
-registers on the free clock are clocked.
+``clk_core`` enters mid-west, between the two lanes' pin groups, and clocks
+about 5,100 sinks: 5,063 flip-flops and the 20 memory clock pins. Each of
+the seven unit gates clocks sinks spread over most of the die. The
+placement of run freeze4 gives these spreads:
 
-- Each gate drives its own subtree. The lane gates feed their halves and
-  channels, the pool set gates the band, and the configuration gate the
-  south-east corner, which has the longest trunk below its gate.
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Sinks
+     - Centre (um)
+     - x, 10% to 90% (um)
+     - y, 10% to 90% (um)
+   * - lane 0, lane 1
+     - 576 each
+     - (31, 85), (30, 37)
+     - 5 to 58, 5 to 69
+     - 72 to 110, 22 to 52
+   * - migration 0, migration 1
+     - 941 each
+     - (103, 93), (106, 23)
+     - 34 to 144, 17 to 160
+     - 74 to 112, 10 to 42
+   * - pool set 0, pool set 1
+     - 785 each
+     - (118, 74), (117, 52)
+     - 70 to 163, 68 to 161
+     - 64 to 84, 41 to 63
+   * - configuration
+     - 359
+     - (56, 52)
+     - 11 to 113
+     - 34 to 70
+   * - free-running
+     - 120
+     - (69, 46)
+     - 4 to 107
+     - 34 to 74
+
+In release 1.0 the gates stood together at the root, and each gate's tree
+ran out from there to its sinks in up to 12 levels. The latest branch at
+SS reached 343 ps on estimates, and 517 leaf delay buffers lifted the early
+sinks towards it (run record, Release 1.0 clock tree and setup loss). We
+now build the tree in three tiers from the floorplan:
+
+- Gates by region. The core is cut into three columns and two rows. Each
+  gate gets a clone in every region that holds 8 or more of its sinks, and
+  a smaller group joins the nearest region that has one. A clone takes
+  its gate's enable and test enable. The sign-off proves clock gates as
+  enables and allows cloned gates. The tree builder then places each gate
+  at the centre of its sinks' bounding box, so that no gated tree crosses
+  the die.
+- Trunk. A root buffer at the pin drives a spine that runs east along the
+  pin's row, with a repeater every 60 um. The gates of each region hang on
+  a tap buffer at their centre, and each tap's line leaves the spine at
+  the last spine repeater short of the tap, with a repeater every 60 um. The
+  trunk, taps and gates are ``ICGx4`` and ``BUFx16f`` in SLVT, because the
+  gates' own delay (41 ps in ``ICGx2`` RVT) and the trunk's set most of the
+  latency.
+- Subtrees. The builder makes each gate's tree with leaf clusters of at
+  most 30 sinks within 50 um, and the free-running registers' tree on
+  ``clk_core`` alone. Leaf and inner buffers are ``BUFx12`` in SLVT before
+  sizing.
+
+Each branch, a gate's tree or the free-running tree, is then brought to
+the latest branch's mean latency by delay buffers at its head. A leaf is
+sized so that its sinks' mean falls within 10 ps of that target, and a
+leaf that sizing leaves early gets one delay buffer.
+
 - Every memory has two clock pins (``rclk``, ``wclk``) of 25 fF each
   (estimate), so each gets its own leaf buffer. We build the tree on the
-  registers first and hang the memory clock pins on it afterwards, balanced
-  with the register leaves of the same gate. No memory is clocked early or
-  late, and the stage budgets assume no offset.
+  registers first and hang the memory clock pins on it afterwards, each
+  from the nearest register leaf of its own gate and region, and trim them
+  with the register leaves. We aim at no offset for the memories, and the
+  stage budgets assume none. On run freeze5 eight of the 20 pins came out
+  10 to 22 ps early on estimates (Design review, F3).
+- No sink is skewed on purpose. The worst setup paths start at the
+  sequencer's ``active_set`` on the free-running tree and end in the pool
+  file under the pool set gates, and the worst hold paths are scan links
+  inside one leaf, so an offset would buy one side only what it costs the
+  other.
 - Skew within ``clk_core`` is at most 80 ps over all its sinks, memory clock
-  pins included.
-- A gate near the root sees the clock earlier than its registers by the
-  insertion delay below it, and its enable is checked at the gate. Each
-  enable is therefore taken from registers through a few gates at most.
+  pins included. We build to 70 ps at SS on the routed layout, which leaves
+  room for the kit update's 6 ps.
+- A gate sees the clock earlier than its registers by the latency of its
+  own tree, and its enable is checked at the gate. Each enable is taken
+  from registers through a few gates at most. A gate's clones share its
+  enable net, which global route's repair buffers. Until then the shared
+  enable of the two migration gates has one ``NAND2x1`` driving seven
+  gates (Design review, F1).
+- With no events and no migration the gates stop their trees, and only
+  the trunk, the taps, the gates' clock pins and the free-running tree are
+  clocked. The idle-to-full power limit leaves room for that.
 - ``clk_cfg`` enters on the south edge and clocks only the ``clk_cfg``
   logic in the south-east corner. It is not balanced with ``clk_core``.
-- No tree buffer drives a load more than 40 um away. Loads beyond that get
-  a repeater of their own at their centre, so that every clock pin stays
-  under the 60 ps slew limit at TT once routed.
+- No tree buffer drives a load more than 40 um away inside a gate's tree,
+  and no trunk line runs more than 60 um between repeaters, so that every
+  clock pin stays under the 60 ps slew limit at TT once routed.
 - The memory clock pins of the north row lie 32 um deep in their pin
   channels. The rows at each channel's end keep their rails and taps, and
   are blocked only while the global placer runs, so that each memory clock
@@ -555,8 +629,8 @@ Tree targets. The kit update's 12% more capacitance on M1 to M5 lands on
 the clock wires too. Re-extracted with it, the routed freeze3e layout
 gained 6.2 ps of skew at SS (77.4 to 83.6 ps), 2.9 ps at TT and 2.4 ps at
 FF, and its worst clock pin slew at TT rose by 0.7 ps (run record, Frozen
-layout at the kit update's capacitance). We therefore build the frozen tree
-to these targets, on placement estimates:
+layout at the kit update's capacitance). We build the frozen tree to these
+targets:
 
 .. list-table::
    :header-rows: 1
@@ -564,18 +638,26 @@ to these targets, on placement estimates:
    * - Target
      - Value
      - Reason
+   * - cells on ``clk_core``
+     - at most 620
+     - about half of release 1.0's 1,214 (1,231 with the ``clk_cfg``
+       tree's 17), for clock power
+   * - latest sink at SS
+     - at most 300 ps on estimates
+     - 5% derate on each side of a path between branches costs a tenth of
+       the latency after their common point
    * - leaf latency
-     - within 10 ps of the latest branch's mean plus 15 ps
-     - a few leaves stay up to 70 ps late at their fastest size, so the
-       early sinks are lifted towards them, for a routed skew near 70 ps
-       at SS and room for the kit update's 6 ps
+     - within 10 ps of the latest branch's mean
+     - on estimates, for a routed skew under 70 ps at SS
    * - clock net slew
-     - 35 ps at SS
+     - 35 ps at SS on estimates
      - routed clock nets come out up to 30 ps slower than estimated
    * - setup repair margin
-     - 25 ps
-     - extraction cost 17 ps on the first full run, and the kit update
-       costs another 18 ps at SS, which the ECO repairs at its own margin
+     - 45 ps
+     - setup fell 14 ps from the tree to global route and 16 ps more to the
+       routed layout on freeze4, and the frozen layout must keep 18 ps at
+       SS before any swap of the final stage, so that the kit update's
+       18 ps leaves the ECO without misses
 
 Full scan turns every flip-flop into an SDFH cell, in eight chains
 (``scan_in[7:0]``, ``scan_out[7:0]``). Chain 7 holds only ``clk_cfg``
@@ -766,7 +848,8 @@ the repository.
   wire capacitance, so its run-time copy is the kit's.
 
 In the frozen design only one banned cell is used: 5,201 ``SDFHx1`` scan
-flip-flops (LVT). Its clock gates are ``ICGx2`` and the platform's own ban
+flip-flops (LVT). Its clock gates are ``ICGx4`` (``ICGx2`` in release 1.0)
+and the platform's own ban
 of the ``xp`` cells already keeps out every banned AOI and OAI cell.
 
 ECO stage. ``make gds RUN=kit KIT_FROM=frozen`` runs the stage in a run
@@ -779,7 +862,9 @@ folder of its own, on the frozen run's ``6_final.odb``:
    global route, which routes the nets that the edits make or move.
 3. Each banned instance takes the smallest legal drive of its own family and
    flavour (``SDFHx1`` becomes ``SDFHx2``, one site wider). A family with
-   no legal drive stops the stage.
+   no legal drive stops the stage. An input port whose net reaches logic
+   with no buffer between gets a buffer beside the port, which the
+   sign-off's port buffer item asks for.
 4. Slew and capacitance repair, then setup and hold repair, at the new
    capacitance with margins of 15 ps and 10 ps.
 5. Only new and resized cells move: every other cell is locked while the

@@ -6,19 +6,19 @@ admission_bank,bench_load_start_ns,514.5
 admission_bank,bench_migration_cycles,287
 admission_bank,bench_sustained_events_per_cycle,2
 admission_bank,bench_verdict_latency_cycles,5
-admission_bank,cell_area_um2,8619.59
+admission_bank,cell_area_um2,8429.27
 admission_bank,core_area_um2,19758.8
 admission_bank,die_area_um2,21221.9
 admission_bank,excepted_endpoints,344
 admission_bank,exceptions,14
-admission_bank,hold_slack_ns,0.016411
+admission_bank,hold_slack_ns,0.017372
 admission_bank,max_delays_ns,1.176
 admission_bank,period_ns,1.176
-admission_bank,power_mw,42.2083
-admission_bank,setup_slack_ns,0.00552
+admission_bank,power_mw,41.9629
+admission_bank,setup_slack_ns,0.027889
 admission_bank,synth_cells,64884
-admission_bank,timed_endpoints,23110
-admission_bank,wire_length_um,467537
+admission_bank,timed_endpoints,23150
+admission_bank,wire_length_um,395731
 admission_bank_eco,bench_idle_end_ns,5077.4
 admission_bank_eco,bench_idle_start_ns,2137.4
 admission_bank_eco,bench_load_end_ns,3661.5
