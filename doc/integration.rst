@@ -35,6 +35,35 @@ delay in its arcs, and the top balances its own tree to the ``clk_core`` pin
 with the view's figures. No phase relation between the two clocks is
 needed.
 
+The hand-off design's tree (run kit6) gives these latencies from the pin to
+the sinks. The routed figures are late arrivals from the project's clock
+report on the extracted layout, with the constraints' 5% derate. The Liberty view's
+figures are its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+a rising edge, each view written in a session with its corner alone.
+
+.. list-table:: Clock latency of release 1.1 (ps, estimates: the memory clock pins count 25 fF each)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, routed, earliest to latest sink
+     - ``clk_core``, Liberty view, min and max
+     - ``clk_cfg``, Liberty view, min and max
+   * - SS
+     - 240.8 to 291.3
+     - 209.4, 267.4
+     - 75.5, 87.8
+   * - TT
+     - 186.7 to 230.7
+     - 166.5, 213.4
+     - 60.0, 70.0
+   * - FF
+     - 157.6 to 198.8
+     - 141.4, 184.7
+     - 51.3, 60.4
+
+Release 1.0's tree had 336 to 394 ps at SS from the pin to the sinks. A
+top built for release 1.0 must move its balance point by about 100 ps.
+
 Resets
 ------
 

@@ -883,29 +883,43 @@ the frozen database (only sizes and buffers may differ), and the floorplan
 check holds the memories' placement on the ECO's database. A script reads
 the ECO netlist and fails on any banned instance.
 
-Results. Run kit4 is the ECO on run freeze4 (run record, Kit-update ECO).
+Results. Run kit4 is the ECO of release 1.0 on run freeze4 (run record,
+Kit-update ECO), and run kit6 that of release 1.1 on run freeze6 (run
+record, Release 1.1 ECO).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen design (freeze4)
-     - ECO (kit4)
+     - freeze4
+     - kit4
+     - freeze6
+     - kit6
    * - banned instances
+     - 5,201 ``SDFHx1``
+     - none
      - 5,201 ``SDFHx1``
      - none
    * - cells resized, added, removed
      -
      - 5,765, 153, 0
+     -
+     - 5,202, 271, 0
    * - nets routed again
      -
      - 17,810
+     -
+     - 16,730
    * - sign-off setup (func, SS), hold (FF)
      - +5.5 ps, +16.4 ps
      - +5.9 ps, +9.6 ps
+     - +27.9 ps, +17.4 ps
+     - +9.2 ps, +6.5 ps
    * - clk_core skew at SS, clock pin slew at TT
      - 58.0 ps, 44.6 ps
      - 61.5 ps, 47.0 ps
+     - 47.5 ps, 54.3 ps
+     - 50.5 ps, 50.5 ps
 
 The placement estimates of the ECO's repair read 35 ps better than the
 extracted layout at the new capacitance, so the repair's 15 ps margin was

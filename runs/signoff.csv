@@ -26,16 +26,16 @@ admission_bank_eco,bench_load_start_ns,514.5
 admission_bank_eco,bench_migration_cycles,287
 admission_bank_eco,bench_sustained_events_per_cycle,2
 admission_bank_eco,bench_verdict_latency_cycles,5
-admission_bank_eco,cell_area_um2,8710.41
+admission_bank_eco,cell_area_um2,8525.45
 admission_bank_eco,core_area_um2,19758.8
 admission_bank_eco,die_area_um2,21221.9
 admission_bank_eco,excepted_endpoints,344
 admission_bank_eco,exceptions,14
-admission_bank_eco,hold_slack_ns,0.009555
+admission_bank_eco,hold_slack_ns,0.006527
 admission_bank_eco,max_delays_ns,1.176
 admission_bank_eco,period_ns,1.176
-admission_bank_eco,power_mw,42.3467
-admission_bank_eco,setup_slack_ns,0.005872
+admission_bank_eco,power_mw,42.0654
+admission_bank_eco,setup_slack_ns,0.0092
 admission_bank_eco,synth_cells,64884
-admission_bank_eco,timed_endpoints,23110
-admission_bank_eco,wire_length_um,475840
+admission_bank_eco,timed_endpoints,23150
+admission_bank_eco,wire_length_um,402056
