@@ -301,9 +301,9 @@ timed at SS on estimates. The routed database was not part of this check.
        violations in the tree stage's database. The stage's enable checks
        and repair run on those edges.
      - serious
-     - Open in the tree stage. Global route's repair buffers the nets, and
-       its database has no violation and at least 136 ps of enable slack.
-       The next flow change repairs the enable nets right after cloning.
+     - Closed in release 1.2. The tree stage runs ``repair_design`` once
+       the tree is built, before timing repair, so the shared enable nets
+       are buffered before they are timed.
      - ``report_check_types`` on the tree stage's and global route's
        databases; sign-off ``electrical`` and ``slack`` on the routed run
    * - F2
@@ -313,9 +313,12 @@ timed at SS on estimates. The routed database was not part of this check.
        counts them as sized up and says nothing. With every tree cell in
        SLVT, the clock-slew ECO stage has no faster twin left to swap in.
      - risk
-     - Open. The routed clock pin slew at TT is the measure (own clock
-       report). The next flow change splits the root's load and warns when
-       the largest size misses the target.
+     - Open, accepted. The tree stage now warns when a tree buffer at its
+       largest size misses the slew target (FLW-0972). A repeater every
+       45 um instead of 60 um met the target (34 ps on run t13) but made
+       every gate's clock about 20 ps later, and the latest sink reached
+       298 ps against the 300 ps limit (run t14), so the hop stays 60 um.
+       The routed clock pin slew at TT is the measure.
      - own clock report on the routed run
    * - F3
      - Memory clock leaves are hung after the long-wire repeaters, and
@@ -323,8 +326,10 @@ timed at SS on estimates. The routed database was not part of this check.
        pins are more than 10 ps early against the mean of all sinks (at
        most 22.4 ps at global route), where the plan aims at no offset.
      - minor
-     - Open. Skew stays within the limit (own clock report). The next
-       flow change hangs the memory leaves before the long-wire step.
+     - Open, accepted. Hung before the long-wire step, the far memory
+       leaves got repeaters of their own and came out up to 60 ps late
+       (one ``wclk`` at 322.9 ps against a 262 ps target on run t13), worse
+       than early, so the order stays. Skew stays within the limit.
      - own clock report on the routed run
    * - F4
      - Moving outlying sinks to nearer leaves emptied one leaf of the
@@ -332,7 +337,8 @@ timed at SS on estimates. The routed database was not part of this check.
        with no load. One free-running sink stands 54 um from its leaf,
        beyond the 30 um reach, because its branch has no nearer leaf.
      - minor
-     - Open. The next flow change removes emptied leaves.
+     - Closed in release 1.2. The tree stage removes a leaf buffer that
+       has no load left (one on run t13).
      - clock figures, tree cells by role
    * - F5
      - The new tree buffers have no supply connections until the final
@@ -348,8 +354,7 @@ timed at SS on estimates. The routed database was not part of this check.
        the tree builder moves it to its flip-flops' bounding-box centre.
      - minor
      - The plan gives both counts (1,214 on ``clk_core``). The comment is
-       corrected with the next change to the tree stage, since it is part
-       of the stage's inputs.
+       corrected in release 1.2.
      - none needed
    * - F7
      - Found by the sign-off of freeze6, not by the review: ``scan_in[5]``
@@ -359,8 +364,8 @@ timed at SS on estimates. The routed database was not part of this check.
        and with the new tree's skew hold repair put none on this one.
      - serious
      - The kit-update ECO buffers every input port whose net reaches logic
-       directly. The frozen design keeps the miss on its pending row until
-       scan stitching buffers every scan input in the next frozen run.
+       directly. In release 1.2 scan stitching buffers every scan input
+       (finding H1).
      - sign-off ``electrical`` on kit6 and on freeze6
 
 The same check found sound: the clones' enable and test enable trace to
@@ -371,3 +376,75 @@ within 1.2 um of its flip-flops' bounding-box centre, enable hold is at
 least 138 ps, and on a netlist of the global-route database the scan shift
 script passes on all eight chains and every enable holds 0 through the
 idle window of the bench.
+
+Release 1.2
+-----------
+
+Findings from reading release 1.1's runs, scripts and records. The fixes
+went into the tree stage and the placement, were judged on freeze6's
+placement (runs t13 and t14) and then built in full in runs freeze7 and
+kit7 (the run records give their figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The frozen design fails ``port_buffers``: ``scan_in[5]`` feeds its
+       chain's first flip-flop directly. Scan stitching gives every scan
+       output a port buffer and no scan input one.
+     - serious
+     - Scan stitching puts a buffer of its own after every ``scan_in``
+       port, and the chain starts on its output. It is not dont_touch,
+       because hold repair at a port whose only load is dont_touch stops
+       the stage (RSZ-3009 on run t13).
+     - sign-off ``electrical`` on freeze7; floorplan check, chains
+   * - H2
+     - freeze6 carries 4,012 hold buffers for shift mode alone. Chains
+       are stitched by location before the tree exists, so 1,033 links
+       share only the root or the trunk, and 3,580 links lie under the
+       25 ps hold margin before repair, although only 95 fail hold.
+     - serious
+     - The tree stage stitches the chains again by leaf, gate clone and
+       location, and scan inputs are repaired at a hold margin of 12 ps
+       after the functional paths at 25 ps (plan, Scan chains).
+     - ``make scan-link-figures``, clock figures (hold buffers by path),
+       own scan shift script, sign-off ``slack`` (shift, FF) on freeze7
+   * - H3
+     - Clock network power is 2.52 mW against 2.0 mW after one attempt.
+     - serious
+     - Second attempt: delay chains and leaf delays of ``HB1xp67`` delay
+       cells, with F1 and F4 fixed. The figure and its cause are in the
+       run record of freeze7 and on the pending row.
+     - clock figures, power; own power ratio script
+   * - H4
+     - The block has no spare cells, so no fix after hand-off can be made
+       in metal only.
+     - serious
+     - 54 groups of 13 spare cells and a tie cell on a 16 um grid, fixed
+       before global placement (plan, Spare cells).
+     - floorplan check, spare cells; sign-off ``equiv``, ``gatesim``,
+       ``electrical`` and ``lvs`` on freeze7 and kit7
+   * - H5
+     - The key of an ECO run's final stage digests the path of the
+       variant extraction rules, not their content, so a moved checkout
+       reruns that stage.
+     - minor
+     - The final stage's key digests the rules' content.
+     - clean-checkout ``make signoff`` (run record)
+   * - H6
+     - Hold on the ECO is +6.5 ps against +9.6 ps in release 1.0, and the
+       ECO's hold repair stopped at +4.7 ps on estimates, short of its
+       10 ps margin.
+     - watch
+     - The kit6 log shows the repair reaching +10.0 ps, and the
+       legalisation of 5,472 resized and added cells (up to 31 um) taking
+       it back to +4.7 ps. The ECO now repairs hold once more on the legal
+       placement.
+     - ECO log figures after each repair; sign-off ``slack`` on kit7
+

@@ -576,7 +576,13 @@ now build the tree in three tiers from the floorplan:
 - Trunk. A root buffer at the pin drives a spine that runs east along the
   pin's row, with a repeater every 60 um. The gates of each region hang on
   a tap buffer at their centre, and each tap's line leaves the spine at
-  the last spine repeater short of the tap, with a repeater every 60 um. The
+  the last spine repeater short of the tap, with a repeater every 60 um.
+  The root and the first spine repeater drive about 92 um of wire each and
+  give 47 to 49 ps of slew at SS on estimates, over the 35 ps target at
+  their largest size, and the tree stage warns of it (Design review, F2).
+  A repeater every 45 um kept them under 34 ps on run t13, but the extra
+  repeaters made every gate's clock about 20 ps later, and the latest sink
+  reached 298 ps against the 300 ps limit on run t14, so we keep 60 um. The
   trunk, taps and gates are ``ICGx4`` and ``BUFx16f`` in SLVT, because the
   gates' own delay (41 ps in ``ICGx2`` RVT) and the trunk's set most of the
   latency.
@@ -586,9 +592,15 @@ now build the tree in three tiers from the floorplan:
   sizing.
 
 Each branch, a gate's tree or the free-running tree, is then brought to
-the latest branch's mean latency by delay buffers at its head. A leaf is
+the latest branch's mean latency by a delay chain at its head. A leaf is
 sized so that its sinks' mean falls within 10 ps of that target, and a
-leaf that sizing leaves early gets one delay buffer.
+leaf that sizing leaves early gets one delay cell. Only the chain's last
+cell, next to the branch's loads, is a ``BUFx4``. The rest of the chain
+and the leaf delays are ``HB1xp67`` delay cells, which give 9 to 11 ps a
+cell at SS on estimates, against 13 to 16 ps for a ``BUFx4``, for a quarter
+of its internal energy. ``HB2xp67`` gave 35 ps a step at SS, too coarse for the
+10 ps tolerance: leaves that one step made late stayed late. A leaf that
+gives all its sinks to nearer leaves is removed (Design review, F4).
 
 - Every memory has two clock pins (``rclk``, ``wclk``) of 25 fF each
   (estimate), so each gets its own leaf buffer. We build the tree on the
@@ -608,9 +620,9 @@ leaf that sizing leaves early gets one delay buffer.
 - A gate sees the clock earlier than its registers by the latency of its
   own tree, and its enable is checked at the gate. Each enable is taken
   from registers through a few gates at most. A gate's clones share its
-  enable net, which global route's repair buffers. Until then the shared
-  enable of the two migration gates has one ``NAND2x1`` driving seven
-  gates (Design review, F1).
+  enable net, and the tree stage repairs slew and capacitance on every
+  data net once the tree is built, so that the enables are buffered before
+  the tree stage times them (Design review, F1).
 - With no events and no migration the gates stop their trees, and only
   the trunk, the taps, the gates' clock pins and the free-running tree are
   clocked. The idle-to-full power limit leaves room for that.
@@ -659,11 +671,69 @@ targets:
        SS before any swap of the final stage, so that the kit update's
        18 ps leaves the ECO without misses
 
+Scan chains
+-----------
+
 Full scan turns every flip-flop into an SDFH cell, in eight chains
-(``scan_in[7:0]``, ``scan_out[7:0]``). Chain 7 holds only ``clk_cfg``
-flip-flops, and no chain mixes clocks. Each ``scan_out`` port is driven
-by a buffer of its own, which later repair may not remove, because the last
-flip-flop of a chain also feeds the logic.
+(``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 hold the ``clk_core``
+flip-flops in equal parts, chain 7 the ``clk_cfg`` ones, and no chain
+mixes clocks or ends on a synchroniser's first stage. Each ``scan_in``
+port drives a buffer of its own, whose output starts the chain. Each
+``scan_out`` port is driven by a buffer of its own, which later repair may
+not remove, because the last flip-flop of a chain also feeds the logic.
+
+Placement stitches the chains by location, in 5.4 um bands, because the
+tree does not exist yet. The tree stage stitches them again once the tree
+is built: flip-flop by flip-flop within a leaf, leaf by leaf within a gate
+clone, and clone by clone, each step to the nearest item left. A link then
+shares its clock path down to the leaf driver, and the skew, the 5% derate
+of the non-common path and the 8 ps uncertainty apply to a few ps of leaf
+wire only.
+
+Shift hold before repair, by the common point of a link's clock paths (FF,
+placement estimates, all hold buffers taken out, ``make scan-link-figures``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Common point
+     - Links, freeze6
+     - Below 0 / 25 ps, freeze6
+     - Links, t13
+     - Below 0 / 25 ps, t13
+   * - same leaf driver
+     - 2,651 + 80
+     - 0 / 1,654
+     - 4,821 + 124
+     - 0 / 2,952
+   * - same gate clone or ungated branch
+     - 1,372 + 59
+     - 6 / 1,058
+     - 209 + 15
+     - 0 / 139
+   * - root and trunk only
+     - 1,033
+     - 89 / 868
+     - 26
+     - 1 / 17
+
+The second figure of a link count is ``clk_cfg``. On freeze6 only 95 of
+5,195 links failed hold, but 3,580 lay under the 25 ps repair margin, and
+that margin set its 3,894 shift hold buffers at the tree stage. A link
+within one leaf has about 39 ps of clock-to-output and wire against 23 ps of
+derated skew and hold time, so re-stitching alone leaves the same-leaf
+links near 25 ps and does not remove the buffers.
+
+Scan inputs therefore get a hold margin of their own, 12 ps against the
+functional paths' 25 ps. The tree stage and global route repair the
+functional paths first, with a hold false path to every SI pin that
+serves that repair alone, and then the scan inputs at 12 ps. The margin
+rests on freeze6, whose shift links were repaired to 25 ps on estimates
+and whose worst shift hold at sign-off was +17.4 ps at FF: the step from
+estimates to the extracted layout cost those links at most 7.6 ps. On
+t13 (freeze6's placement, this tree stage) the worst same-leaf link
+stands at +14.4 ps before repair, and the stage adds 21 shift hold
+buffers against freeze6's 3,894 and 402 that served both modes.
 
 Outline
 -------
@@ -793,6 +863,113 @@ Floorplan
   which are placed east of lane 1's row.
 - Rows cut short by the macros get their own tap cells, so that every cell
   is within 30 um of a tap along both wells.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a functional fix after hand-off can
+be made in the metal layers alone. They stand in groups on a grid over the
+logic, and are fixed before global placement, so that the placer works
+around them. Every group holds the same cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use in a fix
+   * - ``SDFHx2``
+     - 1
+     - a missing pipeline or state bit
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating and qualifying terms
+   * - ``INVx2``
+     - 2
+     - polarity, and the inverted select of a mux
+   * - ``XOR2x2``
+     - 1
+     - parity, compare and conditional inversion
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux, with one of the inverters for the select
+   * - ``AO21x1``, ``OA21x2``, ``OA22x2``
+     - 1 each
+     - AND-OR and OR-AND terms of enables and next-state logic
+   * - ``BUFx2``
+     - 1
+     - a rewired or lengthened net, or a hold fix
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+- The flip-flop is an ``SDFH`` like every other flip-flop of the design, at
+  x2 because the kit update bans x1 flip-flops. ``XOR2x2`` is narrower
+  than ``XOR2x1`` in this library, and ``OA21`` and ``OA22`` come only in
+  x2.
+- ASAP7 has no mux cell, so ``AO22x1`` and an inverter stand in for one.
+- We leave out clock gates, because ``ICG`` cells are on the flow's don't-use
+  list and a gate added in metal would unbalance the clock tree. The kinds
+  that the kit update bans (x1 flip-flops and clock gates, AOI and OAI cells
+  of seven or more inputs) are left out as well.
+- We take RVT, the flavour of least leakage among those the flow uses,
+  because the fixes we expect are functional and a metal-only change cannot
+  swap a flavour later anyway.
+
+Grid and count. ``SPARE_GRID`` (16 um) cuts the core into 10 columns by 7
+lines, and each point gets one group. A point that lies over a memory, its
+halo, a pin channel or a blocked row gets none. The others take the free
+span in a row nearest to the point, within half a pitch, clear of taps and
+end caps. On run t_spare 54 of the 70 points hold a group: 702 spare cells
+and 54 tie cells in 86 um2, 0.43% of the core. That is about one spare for
+every hundred instances of the routed design (68,545 on freeze6). The
+kinds are ``SPARE_CELLS`` and the flavour ``SPARE_VT``, both in the
+floorplan section of the flow configuration.
+
+Ties and names. Each group's tie cell drives one net (``spare_N_low``) to
+every input of the group, so the flip-flop's clock, scan enable, scan input
+and data are all low and it never switches. No input needs a high level to
+be safe. Outputs are left open, with no net. Cells are named
+``spare_N_I``, the tie cell ``spare_N_tie``, and scan stitching and our
+checks pass over everything named ``spare_``. No spare flip-flop is on a
+chain.
+
+Stage. The groups are placed at the end of the tap cell step of the
+floorplan stage, after the taps and the rows cut at the channels, and
+before the power grid, so that the follow-pin rails cover them. They are
+FIXED, and their supply pins are joined to VDD and VSS by odb, because the
+power grid's global connection passes over dont_touch cells. The cells,
+their tie cells and their tie nets are dont_touch, so that repair, tie
+fanout repair, buffer removal and the kit update's resizing leave them
+alone.
+
+The floorplan check fails unless every group holds the configured kinds
+and a tie cell, every spare is fixed and dont_touch, every input is on its
+group's tie net, no output has a load and no spare flip-flop is on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - freeze6
+     - t_spare
+   * - cell area at floorplan
+     - 10,923 um2
+     - 11,009 um2
+   * - wire length (HPWL) after detailed placement
+     - 316,694 um
+     - 319,754 um
+   * - legal placement
+     - yes
+     - yes
+
+The sign-off's logic checks were run on freeze6's final database with 19
+groups (247 spare cells) added where the fill left room (run spare_probe).
+Structure, equivalence, crossings and constrained pass. Electrical fails
+only ``port_buffers`` on ``scan_in[5]``, as on freeze6. The checks see no
+logic in the spares: equivalence proves the same 5,236 registers as on
+freeze6, no register clock pin lacks a clock, and the timer counts the
+same 23,150 endpoints. No kind had to be left out for the sign-off.
 
 Power grid
 ----------

@@ -12,9 +12,9 @@ BACKEND_REPORTS = $(FLOW_WORK)/reports/asap7/admission_bank/base
 VIEWS = $(FLOW_WORK)/views
 VIEW_CORNERS = SS TT FF
 
-CTS_FILES = $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl stage_report.tcl) \
+CTS_FILES = $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl scan_restitch.tcl scan_procs.tcl stage_report.tcl) \
   $(PROJECT_ROOT)/constraints/admission_bank_func.sdc
-ROUTE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl global_route.tcl detail_route.tcl)
+ROUTE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl route_constraints.tcl global_route.tcl detail_route.tcl)
 FINAL_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl extract.tcl final.tcl final_report.tcl \
   $(if $(KIT_FROM),kit_final.tcl))
 VIEW_FILES = $(PROJECT_ROOT)/flow/views.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
@@ -57,7 +57,7 @@ $(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/cts.done FORCE
 	@$(call flow_key,cat $(FLOW_STAMPS)/cts.key $(ROUTE_FILES); $(call backend_section,GLOBAL ROUTE); $(call backend_section,DETAILED ROUTE))
 
 $(FLOW_STAMPS)/final.key: $(ROUTED) FORCE
-	@$(call flow_key,cat $(ROUTED_KEY) $(FINAL_FILES); $(call backend_section,FINISHING); echo '$(BACKEND_FILL) $(EXTRACT_RULES)')
+	@$(call flow_key,cat $(ROUTED_KEY) $(FINAL_FILES) $(EXTRACT_RULES); $(call backend_section,FINISHING); echo '$(BACKEND_FILL)')
 
 $(FLOW_STAMPS)/eco.key: FORCE
 	$(MAKE) --no-print-directory route RUN=$(ECO_FROM) ECO_FROM=
@@ -187,11 +187,16 @@ signoff-scripts-bad: power-ratio
 	  $(FLOW_RESULTS)/scan_chains.txt $(SCRIPT_WORK)/scan_shift_bad
 	$(CORNER_LIBS) $(PROJECT_ROOT)/tests/cases/power_ratio_bad/run.sh $(FINAL_ODB) $(FINAL_SPEF) \
 	  $(SCRIPT_WORK)/power $(SCRIPT_WORK)/power_ratio_bad
+	$(CORNER_LIBS) HOLD_SLACK_MARGIN=$(call backend_variable,HOLD_SLACK_MARGIN) \
+	  $(PROJECT_ROOT)/tests/cases/scan_link_figures_bad/run.sh $(FLOW_RESULTS)/4_cts.odb \
+	  $(FLOW_RESULTS)/scan_chains.txt $(SCRIPT_WORK)/scan_link_figures_bad
 
 # CLOCK TREE AND SETUP FIGURES
-# Figures of one stage's database as it stands (STAGE is cts, grt, final or
-# power), so the target rebuilds nothing. The power stage reads the
-# workload activity that power-ratio leaves in its work folder.
+# Figures of one stage's database as it stands (STAGE is cts, grt, final,
+# power or cts_power), so the target rebuilds nothing. The power stages read
+# the workload activity that power-ratio leaves in its work folder, and
+# cts_power judges the tree stage's database on placement estimates, where
+# another run's activity can stand in (CLOCK_ACTIVITY=file).
 CLOCK_FIGURES_WORK = $(PROJECT_ROOT)/build/measure/$(RUN)
 CLOCK_ACTIVITY ?= $(SCRIPT_WORK)/power/workload.vcd
 
@@ -201,3 +206,13 @@ clock-figures:
 	@$(CORNER_LIBS) CLOCK_DELAY_BUFFER=$(call backend_variable,CLOCK_DELAY_BUFFER) FIGURES_SDC=$(FLOW_SDC) \
 	  FIGURES_ACTIVITY=$(CLOCK_ACTIVITY) FIGURES_SCOPE=ab_tb/dut \
 	  $(PROJECT_ROOT)/scripts/clock_figures.sh "$(STAGE)" $(RUN) $(FLOW_RESULTS) $(CLOCK_FIGURES_WORK)
+
+# SCAN LINK HOLD FIGURES
+# Shift hold of every scan link on the tree stage's database with the
+# repair's hold buffers taken out, by the common point of its clock paths.
+.PHONY: scan-link-figures
+
+scan-link-figures:
+	@$(CORNER_LIBS) HOLD_SLACK_MARGIN=$(call backend_variable,HOLD_SLACK_MARGIN) \
+	  $(PROJECT_ROOT)/scripts/scan_link_figures.sh $(RUN) $(FLOW_RESULTS)/4_cts.odb \
+	  $(FLOW_RESULTS)/scan_chains.txt $(CLOCK_FIGURES_WORK)

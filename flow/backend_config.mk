@@ -9,6 +9,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+# The inner cells of a delay chain, and a leaf's delay, are delay cells.
+# In a chain at SS HB1xp67 gives 9 to 11 ps against BUFx4's 13 to 16 ps,
+# for a quarter of its internal energy. HB2xp67 gave 35 ps a step, and
+# leaves that one step made late stayed late.
+export CLOCK_DELAY_CELL = HB1xp67_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Gate clones by region (columns, rows, least sinks for a clone of its own)
@@ -30,21 +35,29 @@ export CLOCK_LEAF_TARGET_MARGIN = 0
 export CLOCK_LEAF_DELAY_ROUNDS = 1
 export CLOCK_SLEW_TARGET = 35
 export CLOCK_WIRE_LIMIT = 40
+# A hop of 45 um kept the root and spine under the slew target, but its
+# extra repeaters made every gate's clock 20 ps later, and the latest sink
+# reached 298 ps (runs t13 and t14).
 export CLOCK_TRUNK_HOP = 60
 export CLOCK_SINK_REACH = 30
 
 # ORFS drops SDC_FILE before the clock tree stage, so the hooks read the
 # constraints under a name of their own.
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/admission_bank_func.sdc
-# Repair margins cover the step from estimated to extracted parasitics,
-# which cost about 17 ps of setup and of hold slack on the first full run.
+# Repair margins cover the step from estimated to extracted parasitics.
+# Setup fell 30 ps from the tree to the routed layout on freeze4, and the
+# frozen layout must keep 18 ps before any swap for the kit update. Hold
+# fell about 17 ps on the first full run.
 export SETUP_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 25
+# Hold margin of the scan links in shift, repaired after the functional
+# paths. Links within one leaf share their clock down to the leaf driver.
+export SHIFT_HOLD_MARGIN = 12
 
 # GLOBAL ROUTE
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/read_constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_constraints.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 
 # DETAILED ROUTE

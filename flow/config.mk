@@ -67,6 +67,13 @@ export MEMORY_KEEPOUT ?= 1.08
 export MEMORY_CLOCK_OPENING ?= 1.35
 export SOUTH_PIN_CLEARANCE ?= 4
 
+# Spare cells for metal-only fixes, one group of these kinds (and a tie
+# cell) at each point of a square grid (um) that has a free row within
+# reach. The grid sets the count: about one spare per hundred instances.
+export SPARE_CELLS ?= SDFHx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 XOR2x2 AO22x1 AO21x1 OA21x2 OA22x2 BUFx2
+export SPARE_VT ?= R
+export SPARE_GRID ?= 16
+
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
@@ -82,8 +89,8 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/open_clock_rows.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
-# The buffer that scan_stitch.tcl puts between a scan output port and its
-# chain when placement left none that drives the port alone.
+# The buffer that scan_stitch.tcl puts between a scan port and its chain
+# when placement left none that the port drives, or that drives it, alone.
 export SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 export PLACE_DENSITY = 0.62
 

@@ -40,8 +40,9 @@ utl::info FLW 952 "Took [llength $::memory_clock_pins] memory clock pins off the
 # every region that holds enough of its sinks. A gate's sinks spread over
 # most of the die, so a single gate's tree ran from its centre out to far
 # corners, and those sinks came out up to 60 ps later than the rest.
-# Each clone stands at the centre of its own sinks, memory clock pins
-# included, and takes the enable and test enable of its gate. Its clock pin
+# Each clone is placed at the centre of its own sinks, memory clock pins
+# included, and takes the enable and test enable of its gate. The tree
+# builder later moves it to the centre of its flip-flops' bounding box. Its clock pin
 # leaves the root net, so that the builder makes each clone's tree from its
 # own centre and the free-running registers' tree on clk_core alone.
 # post_cts.tcl feeds every gate from the root.

@@ -14,7 +14,7 @@ proc clock_tree_nets {port} {
     dict set found [get_full_name $net] $net
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set inst [get_cells -of_objects $pin]
-      if {![regexp {^(BUF|INV|ICG)} [get_property $inst ref_name]]} continue
+      if {![regexp {^(BUF|INV|ICG|HB)} [get_property $inst ref_name]]} continue
       foreach out [get_pins -quiet -of_objects $inst -filter "direction==output"] {
         set next [get_nets -quiet -of_objects $out]
         if {$next ne ""} {

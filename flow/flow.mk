@@ -22,8 +22,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_SYNTH_FILES = $(if $(RTL_FILES),$(RTL_FILES),$(wildcard $(PROJECT_ROOT)/rtl/*.sv)) $(PROJECT_ROOT)/flow/ab_clock_gate.v \
   $(PROJECT_ROOT)/flow/name_memory_words.py
-FLOW_FLOORPLAN_FILES = $(addprefix $(PROJECT_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-FLOW_PLACE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl supplies.tcl open_clock_rows.tcl)
+FLOW_FLOORPLAN_FILES = $(addprefix $(PROJECT_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl spare_cells.tcl pdn.tcl)
+FLOW_PLACE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl scan_procs.tcl supplies.tcl open_clock_rows.tcl)
 
 .PHONY: synth floorplan place name-words-bad floorplan-check floorplan-check-bad early place-report flow-clean FORCE
 

@@ -1,5 +1,14 @@
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
 
+# SCAN INPUTS
+unset_path_exceptions -hold -to [get_pins -hierarchical */SI]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # OVERFLOW
 # The router prints its usage table in the stage log. The last table's total
 # row must show no overflow before detailed routing starts.

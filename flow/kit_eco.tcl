@@ -94,6 +94,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin $::env(KIT_SETUP_MARGIN) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN) -skip_gate_cloning -verbose
 legalise_changed $block $start_insts
+
+# Legalising the resized cells moved some of them up to 31 um on kit6,
+# which took hold from the margin back to +4.7 ps, so hold is repaired once
+# more on the legal placement.
+estimate_parasitics -placement
+report_figures "after the first repair"
+repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN) -skip_gate_cloning -verbose
+legalise_changed $block $start_insts
 estimate_parasitics -placement
 report_figures "after repair"
 

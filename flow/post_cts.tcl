@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_buffer $::env(CLOCK_TREE_BUFFER)
 set delay_buffer $::env(CLOCK_DELAY_BUFFER)
+set delay_cell $::env(CLOCK_DELAY_CELL)
 set leaf_tolerance $::env(CLOCK_LEAF_TOLERANCE)       ;# ps either side of the target
 set slew_target $::env(CLOCK_SLEW_TARGET)             ;# ps at the slow corner, on estimates
 set wire_limit $::env(CLOCK_WIRE_LIMIT)               ;# um from a tree driver to its farthest load
@@ -37,7 +38,7 @@ proc input_iterm {inst} {
 }
 
 proc is_tree_cell {inst} {
-  return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]
 }
 
 proc sta_pin {iterm} {
@@ -201,6 +202,11 @@ proc repair_tree_slew {nets sizes slew_target} {
     foreach master [lrange $sizes [expr {$index + 1}] end] {
       $driver swapMaster $master
       if {[net_slew $net] <= $slew_target} break
+    }
+    set slew [net_slew $net]
+    if {$slew > $slew_target} {
+      utl::warn FLW 972 [format "Tree buffer %s at its largest size still gives %.1f ps of slew on %s." \
+        [$driver getName] $slew [$net getName]]
     }
     incr resized
   }
@@ -463,8 +469,22 @@ dict for {name net} $branches {
     }
   }
 }
+
+# A leaf that gave all its sinks away is removed, since it would still be
+# clocked with no load.
+set emptied 0
+dict for {name net} $branches {
+  foreach net [tree_nets $net] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
 estimate_parasitics -placement
-utl::info FLW 971 "Moved $reclustered outlying sinks to nearer leaves."
+utl::info FLW 971 "Moved $reclustered outlying sinks to nearer leaves, removed $emptied emptied leaves."
 
 # MEMORY CLOCK PINS
 # Each memory clock pin gets its own leaf buffer, beside the pin where the
@@ -534,6 +554,9 @@ utl::info FLW 962 "Hung [llength $hung] memory clock pins on their register tree
 # Every branch is brought to the mean latency of the latest one. An early
 # branch gets delay buffers just ahead of its first loads, so that its
 # driver keeps the long wire and a stopped branch also stops its delay chain.
+# Only the buffer next to the loads needs drive. The rest of the chain is
+# delay cells, which give the same delay for about a quarter of the
+# internal power.
 set target 0.0
 dict for {name net} $branches {
   set value [sink_mean $net]
@@ -557,7 +580,7 @@ dict for {name head} $branches {
       incr sum_y $y
     }
     set at [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-    insert_buffer -load_pins $loads -buffer_cell $delay_buffer \
+    insert_buffer -load_pins $loads -buffer_cell [expr {$step ? $delay_cell : $delay_buffer}] \
       -location [microns $at] -buffer_name clk_delay -net_name clk_delay_net
     incr added
   }
@@ -610,7 +633,7 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   if {![llength $early] || $round >= $::env(CLOCK_LEAF_DELAY_ROUNDS)} break
   foreach leaf $early {
-    insert_buffer -load_pins [sta_pin [input_iterm $leaf]] -buffer_cell $delay_buffer \
+    insert_buffer -load_pins [sta_pin [input_iterm $leaf]] -buffer_cell $delay_cell \
       -location [microns [$leaf getLocation]] -buffer_name clk_delay -net_name clk_delay_net
     incr delayed
   }
@@ -673,13 +696,28 @@ set times [lsort -real $times]
 utl::info FLW 967 [format "clk_core latency %.1f to %.1f ps over %d sinks, skew %.1f ps before legalisation." \
   [lindex $times 0] [lindex $times end] [llength $times] [expr {[lindex $times end] - [lindex $times 0]}]]
 
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, which exists only now,
-# so the constraints are read again before repair.
+# so the constraints are read again before repair. The gate clones share
+# their gate's enable net, which needs buffering before it is timed.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+# Functional paths are repaired first, at the full hold margin, and the
+# scan inputs then at a margin of their own (plan, Scan chains). The flops'
+# Liberty checks SI whatever SE is, so case analysis on scan_en cannot hold
+# the scan inputs out of the first repair: a hold false path to them does,
+# for that repair only.
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing_helper
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

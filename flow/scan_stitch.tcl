@@ -1,35 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# The port that a clock pin's net comes from, through buffers, inverters and
-# clock gates.
-proc clock_source {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set inputs [lmap iterm [$driver getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-      }]
-      if {[llength $inputs] != 1} break
-      set net [[lindex $inputs 0] getNet]
-    }
-  }
-  return ""
-}
+source $::env(PROJECT_ROOT)/flow/scan_procs.tcl
 
 # Move every load of a net that is driven by a tie cell to another net, and
 # remove the tie cell once it drives nothing.
@@ -111,21 +82,46 @@ proc port_buffer {block bterm flop chain} {
   $buffer setDoNotTouch 1
 }
 
-# global_connect leaves dont_touch cells alone, so their supply pins are
-# joined here, before the mark.
-proc connect_supplies {block inst} {
-  foreach iterm [$inst getITerms] {
-    switch [[$iterm getMTerm] getSigType] {
-      POWER { $iterm connect [$block findNet VDD] }
-      GROUND { $iterm connect [$block findNet VSS] }
+# A scan input port drives a buffer of its own, whose output starts the
+# chain. Without one, hold repair in release 1.1 left scan_in[5] on its
+# first flop's SI pin, and the port had no buffer. It is not dont_touch,
+# because hold repair inserts its buffers at the port and stops on a port
+# whose only load is dont_touch (RSZ-3009).
+proc input_buffer {block bterm chain} {
+  set buffer [scan_input_buffer $bterm]
+  if {$buffer eq "NULL"} {
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    if {$master eq "NULL"} {
+      utl::error FLW 947 "No cell $::env(SCAN_PORT_BUFFER) for the scan port buffers."
     }
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block [$bterm getName]]
+      $bterm connect $port_net
+    }
+    set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set x [expr {min([$core xMax] - $margin, max([$core xMin], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {min([$core yMax] - $margin, max([$core yMin], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
+  return [[$buffer findITerm Y] getNet]
 }
 
 # FLOPS BY CLOCK
 set flops [dict create clk_core {} clk_cfg {}]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set clock [clock_source [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $clock]} {
     utl::error FLW 943 "Flop [$inst getName] is clocked from '$clock', which has no scan chain."
@@ -163,19 +159,7 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [serpentine [dict get $flops clk_cfg] $band]
 
-# A chain never ends on a synchroniser's first stage, whose output must
-# reach its second stage and nothing else.
-set chains [lmap members $chains {
-  set end [expr {[llength $members] - 1}]
-  while {$end >= 0 && [string match *sync_stage1* [[lindex $members $end] getName]]} {
-    incr end -1
-  }
-  if {$end < 0} {
-    utl::error FLW 944 "A scan chain holds only synchroniser first stages."
-  }
-  set tail [lindex $members $end]
-  concat [lreplace $members $end $end] [list $tail]
-}]
+set chains [lmap members $chains {end_off_synchroniser $members}]
 
 # STITCH
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -184,12 +168,7 @@ set order [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach members $chains {
   set clock [expr {$chain == 7 ? "clk_cfg" : "clk_core"}]
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$scan_in getName]]
-    $scan_in connect $net
-  }
+  set net [input_buffer $block [$block findBTerm "scan_in\[$chain\]"] $chain]
   foreach flop $members {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]

@@ -41,3 +41,6 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MEMORY_KEEPOUT) \
   -halo_width_y $::env(MEMORY_KEEPOUT)
+
+# SPARE CELLS
+source $::env(PROJECT_ROOT)/flow/spare_cells.tcl

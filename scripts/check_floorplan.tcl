@@ -428,10 +428,12 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare cells stay off the chains and out of these counts.
 set flops {}
 set plain 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* $cell]} {
     lappend flops $inst
   } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $cell]} {
@@ -521,6 +523,86 @@ if {$unchained} {
   fail chains "$unchained scan flops are on no chain"
 } else {
   pass chains "every scan flop is on exactly one of eight chains"
+}
+
+# SPARE CELLS
+# Every group holds the configured kinds and one tie cell. Each spare is
+# fixed and dont_touch, every input is on its group's tie net, no output
+# has a load, and no spare flop is on a chain.
+set spare_kinds [lsort [lmap name [setting SPARE_CELLS] {string cat $name _ASAP7_75t_ [setting SPARE_VT]}]]
+set group_cells [dict create]
+set group_ties [dict create]
+set spare_faults {}
+proc spare_fault {text} {
+  global spare_faults
+  if {$text in $spare_faults} return
+  if {[llength $spare_faults] < 5} {
+    puts "      $text"
+  }
+  lappend spare_faults $text
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^spare_(\d+)_(tie|\d+)$} $name -> group role]} {
+    spare_fault "$name is not named as a member of a spare group"
+    continue
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    spare_fault "$name is [$inst getPlacementStatus], not fixed"
+  }
+  if {![$inst isDoNotTouch]} {
+    spare_fault "$name is not dont_touch"
+  }
+  if {$role eq "tie"} {
+    if {![regexp {^TIE(LO|HI)} $cell]} {
+      spare_fault "$name is a $cell, not a tie cell"
+    }
+    dict set group_ties $group $inst
+    continue
+  }
+  dict lappend group_cells $group $cell
+  if {[dict exists $chained $inst]} {
+    spare_fault "$name is on chain [dict get $chained $inst]"
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      if {$driver eq "" || [[$driver getInst] getName] ne "spare_${group}_tie"} {
+        spare_fault "$name/$pin is not tied by its group's tie cell"
+      } elseif {![$net isDoNotTouch]} {
+        spare_fault "tie net [$net getName] is not dont_touch"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        spare_fault "$name/$pin drives [$net getName], which has loads"
+      }
+    }
+  }
+}
+set spare_count 0
+foreach group [lsort -unique [concat [dict keys $group_cells] [dict keys $group_ties]]] {
+  if {![dict exists $group_ties $group]} {
+    spare_fault "spare group $group has no tie cell"
+  }
+  set cells [expr {[dict exists $group_cells $group] ? [dict get $group_cells $group] : {}}]
+  incr spare_count [llength $cells]
+  if {[lsort $cells] ne $spare_kinds} {
+    spare_fault "spare group $group holds [lsort $cells], not the configured kinds"
+  }
+}
+set groups [dict size $group_ties]
+set others [expr {[llength [$block getInsts]] - $spare_count - $groups}]
+if {!$spare_count} {
+  fail "spare cells" "no spare groups"
+} elseif {[llength $spare_faults]} {
+  fail "spare cells" "[llength $spare_faults] faults in $groups spare groups"
+} else {
+  pass "spare cells" [format "%d in %d groups, %.2f a hundred other instances, fixed, tied, unloaded, off the chains" \
+    $spare_count $groups [expr {100.0 * $spare_count / $others}]]
 }
 
 # ROUTING AND POWER LAYERS

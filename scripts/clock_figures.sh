@@ -10,15 +10,15 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 spef=
 guides=
 case $stage in
-  cts) odb=$results/4_cts.odb ;;
+  cts|cts_power) odb=$results/4_cts.odb ;;
   grt) odb=$results/5_1_grt.odb; guides=$results/route.guide ;;
   final|power) odb=$results/6_final.odb; spef=$results/6_routed.spef ;;
-  *) echo "clock_figures: STAGE must be cts, grt, final or power, not '$stage'" >&2; exit 1 ;;
+  *) echo "clock_figures: STAGE must be cts, grt, final, power or cts_power, not '$stage'" >&2; exit 1 ;;
 esac
 for file in "$odb" $spef; do
   [ -r "$file" ] || { echo "clock_figures: cannot read $file" >&2; exit 1; }
 done
-if [ "$stage" = power ]; then
+if [ "$stage" = power ] || [ "$stage" = cts_power ]; then
   [ -r "${FIGURES_ACTIVITY:-}" ] || { echo "clock_figures: cannot read the activity '${FIGURES_ACTIVITY:-}'" >&2; exit 1; }
   sections="TREE CELLS BY ROLE|CLOCK NETWORK POWER|LEAF NET SWITCHING BY LOAD"
 else

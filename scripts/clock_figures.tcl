@@ -18,8 +18,8 @@ proc fail {text} {
 }
 
 set stage [setting FIGURES_STAGE]
-if {$stage ni {cts grt final power}} {
-  fail "unknown stage $stage, expected cts, grt, final or power"
+if {$stage ni {cts grt final power cts_power}} {
+  fail "unknown stage $stage, expected cts, grt, final, power or cts_power"
 }
 set report [open [setting FIGURES_REPORT] w]
 set clock_name clk_core
@@ -37,7 +37,7 @@ proc ps {value} {
 # LIBRARIES, DATABASE AND CONSTRAINTS
 # Power is judged at the typical corner, as the idle power ratio is; every
 # other figure at the slow corner.
-set corner [expr {$stage eq "power" ? "TT" : "SS"}]
+set corner [expr {$stage in {power cts_power} ? "TT" : "SS"}]
 foreach lib [setting ${corner}_LIB_FILES] {
   read_liberty [need_file $lib]
 }
@@ -49,7 +49,7 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS OF THE STAGE
 switch $stage {
-  cts {
+  cts - cts_power {
     source [need_file [setting SET_RC_TCL]]
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -87,26 +87,7 @@ say "corner $corner, mode func (scan_en at 0), parasitics: $parasitics"
 # counts as well.
 set block [ord::get_db_block]
 
-proc is_tree_master {name} {
-  return [regexp {^(BUF|INV|ICG|CKINV|HB)} $name]
-}
-
-proc is_gate_master {name} {
-  return [string match ICG* $name]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
+source [file join [file dirname [info script]] tree_procs.tcl]
 
 set port [$block findBTerm $clock_name]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -351,7 +332,7 @@ proc in_clock_group {inst} {
   return 1
 }
 
-if {$stage eq "power"} {
+if {$stage in {power cts_power}} {
   sta::redirect_string_begin
   read_vcd -scope [setting FIGURES_SCOPE] [need_file [setting FIGURES_ACTIVITY]]
   set annotation [string trim [sta::redirect_string_end]]

@@ -46,6 +46,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A SPARE CELL UNFIXED AND ONE OF ITS INPUTS UNTIED
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_\d+$} [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+    break
+  }
+  break
+}
+
 # DIE WIDENED BY A SITE ROW OF MARGIN
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 4320}] [$die yMax]]

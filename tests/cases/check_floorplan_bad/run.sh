@@ -17,7 +17,7 @@ status=$?
 grep -E '^(ok|FAIL)' "$scratch/check.log"
 
 missed=0
-for item in 'die outline' 'row 0 set_a_even' 'west pins' 'chain 7' 'channels'; do
+for item in 'die outline' 'row 0 set_a_even' 'west pins' 'chain 7' 'channels' 'spare cells'; do
   if ! grep -q "^FAIL  $item" "$scratch/check.log"; then
     echo "check_floorplan_bad: no failure reported for '$item'"
     missed=1
