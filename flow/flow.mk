@@ -12,7 +12,9 @@ FLOW_SDC = $(PROJECT_ROOT)/constraints/admission_bank_func.sdc
 # add DFFHQx4, which has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's steps within one call depend on each other without saying so, so
+# its make runs one job at a time even under make -j.
+FLOW_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
   PROJECT_ROOT=$(PROJECT_ROOT) \
