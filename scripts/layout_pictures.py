@@ -133,6 +133,52 @@ depth = max(level for _, _, level in tree_cells.values())
 print(f"clock tree: {len(tree_cells)} cells ({len(gate_names)} gates), depth {depth}, "
       f"{len(flop_sinks)} flop clock pins, {len(memory_sinks)} memory clock pins")
 
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through buffers to the SI pins
+# and on from each flop's QN, to its scan_out port.
+def scan_loads(net):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            if bterm.getName().startswith("scan_out"):
+                found.append(bterm.getName())
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and master.startswith("SDFH"):
+                found.append(inst)
+            elif re.match(r"(BUF|HB|INV)", master):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return found
+
+
+chains = []
+for number in range(8):
+    bterm = block.findBTerm(f"scan_in[{number}]")
+    if bterm is None or bterm.getNet() is None:
+        fail(f"scan_in[{number}] is missing or unconnected")
+    flops = []
+    loads = scan_loads(bterm.getNet())
+    while len(loads) == 1 and not isinstance(loads[0], str):
+        flops.append(loads[0])
+        if len(flops) > 10000:
+            fail(f"chain {number} does not end")
+        loads = scan_loads(loads[0].findITerm("QN").getNet())
+    if loads != [f"scan_out[{number}]"]:
+        fail(f"chain {number} ends at {loads} after {len(flops)} flops, not at scan_out[{number}]")
+    chains.append(flops)
+print(f"scan chains: {', '.join(str(len(flops)) for flops in chains)} flops")
+
 # UNITS OF THE LOGIC
 # Only flops, clock gates and macros keep their RTL path after synthesis.
 # Every other cell takes the unit that most of its nearest named neighbours
@@ -147,7 +193,7 @@ unit_rules = [
     (re.compile(r"u_config\.staging"), "staging profile"),
     (re.compile(r"u_(sequencer|config|cfg_port|core_reset|cfg_reset)\."), "sequencer and register port"),
 ]
-repair_buffer = re.compile(r"(hold|place|rebuffer|wire|clone|split|load_slew|input|output|scan_out_buffer_)\d+$")
+repair_buffer = re.compile(r"(hold|place|rebuffer|wire|clone|split|load_slew|input|output|scan_in_buffer_|scan_out_buffer_)\d+$")
 left_out = re.compile(r"(FILLER|DECAP|TAPCELL)")
 skipped_pins = {"SI", "SE"}
 fanout_limit = 32
@@ -162,6 +208,8 @@ for inst in block.getInsts():
         continue
     if name in tree_cells:
         group_of[name] = "clock tree"
+    elif name.startswith("spare_"):
+        group_of[name] = "spare cells and ties"
     elif repair_buffer.match(name):
         group_of[name] = "repair, hold and port buffers"
     for pattern, unit in unit_rules:
@@ -296,6 +344,7 @@ units = Picture()
 text = units.layer(0x000000)
 memory_outline = units.layer(0xffffff, 0x000000, 2, hollow=True)
 unit_colours = [
+    ("spare cells and ties", 0xffe800),
     ("clock tree", 0x000000),
     ("repair, hold and port buffers", 0xc5c5c5),
     ("lane 0", 0x1f77b4),
@@ -307,16 +356,18 @@ unit_colours = [
     ("sequencer and register port", 0x8c564b),
     ("not traced", 0xf7b6d2),
 ]
-group_layers = {group: units.layer(colour) for group, colour in unit_colours}
+group_layers = {group: units.layer(colour, 0x000000 if group == "spare cells and ties" else colour)
+                for group, colour in unit_colours}
 memory_fill = units.layer(0xf4f4f4, 0xf4f4f4)
 core_shapes = units.layer(0xffffff, 0xa0a0a0, hollow=True)
 die_shapes = units.layer(0xffffff, 0x000000, hollow=True)
 
 die_shapes.insert(die_box)
 core_shapes.insert(core_box)
+# Spare cells are drawn larger than they are, so that their groups show.
 for group, boxes in group_cells.items():
     for box in boxes:
-        group_layers[group].insert(box)
+        group_layers[group].insert(box.enlarged(um(0.8)) if group == "spare cells and ties" else box)
 
 for inst, label in memories:
     box = box_of(inst)
@@ -327,7 +378,7 @@ for inst, label in memories:
         text.insert(text_region(words, 2.2, x, box.bottom + um(3), vertical=True))
 
 title(text, f"admission_bank {run_name}: standard cells by unit")
-order = [group for group, _ in unit_colours[2:]] + [group for group, _ in unit_colours[:2]]
+order = [group for group, _ in unit_colours[3:]] + [group for group, _ in unit_colours[:3]]
 entries = [(group_layers[group], f"{group} ({len(group_cells[group]):,})", 1.3)
            for group in order if group_cells.get(group)]
 entries.append((memory_outline, f"fakeregfile_128x64 ({len(memories)})", 1.3))
@@ -393,5 +444,35 @@ bottom = legend(entries, 2, text)
 text.insert(text_region("Thick lines join a driver to clock cells, thin lines to clock pins.", 2.2,
                         die_box.left + um(2), bottom - um(4)))
 clock.save(os.path.join(picture_dir, "clock_tree.png"), frame_of(bottom - um(3)), 900)
+
+# SCAN CHAIN PICTURE
+scan = Picture()
+text = scan.layer(0x000000)
+chain_colours = [0x1f77b4, 0xd62728, 0x2ca02c, 0xff9f1c, 0x9467bd, 0x17becf, 0x8c564b, 0xe377c2]
+chain_layers = [scan.layer(colour, colour, 1) for colour in chain_colours]
+memory_fill = scan.layer(0xececec, 0xb4b4b4)
+core_shapes = scan.layer(0xffffff, 0xa0a0a0, hollow=True)
+die_shapes = scan.layer(0xffffff, 0x000000, hollow=True)
+
+die_shapes.insert(die_box)
+core_shapes.insert(core_box)
+for inst, label in memories:
+    memory_fill.insert(box_of(inst))
+links = 0
+for number, flops in enumerate(chains):
+    points = [box_of(inst).center() for inst in flops]
+    for start, end in zip(points, points[1:]):
+        chain_layers[number].insert(kdb.Edge(start, end))
+        links += 1
+    for point in points:
+        chain_layers[number].insert(kdb.Box(point, point).enlarged(um(0.2)))
+
+title(text, f"admission_bank {run_name}: scan chains, {sum(len(flops) for flops in chains):,} flops")
+entries = [(chain_layers[number], f"chain {number} ({len(flops):,} flops, "
+            f"{'clk_cfg' if number == 7 else 'clk_core'})", 1.3) for number, flops in enumerate(chains)]
+bottom = legend(entries, 2, text)
+text.insert(text_region("Each line joins a flop to the next one in its chain.", 2.2,
+                        die_box.left + um(2), bottom - um(4)))
+scan.save(os.path.join(picture_dir, "scan_chains.png"), frame_of(bottom - um(3)), 900)
 
 print(f"pictures written to {picture_dir}")
