@@ -216,11 +216,26 @@ Scan
 ``scan_en`` is 0 in functional use. For shift it is 1 and both clocks run
 at 100 MHz. The flip-flops then form eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. Chain 7 holds only ``clk_cfg`` flip-flops, and no chain
-mixes clocks. The scan report of each build lists the chain lengths and
+mixes clocks. Every scan port has a buffer of its own inside the block.
+The chain order follows the clock tree (leaf by leaf), so it changes with
+every build: ``scan_chains.txt`` in the build's results lists each chain's
+flip-flops in shift order, and the scan report gives the lengths and
 polarities. ``scan_en`` also drives the test enable of every clock gate, so
 all gated clocks run during shift. The scan ports are constrained in shift
 only, at 4 ns each way, and capture cycles with ``scan_en`` at 0 are covered
 by the functional constraints.
+
+Spare cells
+-----------
+
+The block carries 54 groups of spare cells for metal-only fixes, each of
+one ``SDFHx2``, two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one each of
+``XOR2x2``, ``AO22x1``, ``AO21x1``, ``OA21x2``, ``OA22x2`` and ``BUFx2``,
+all RVT, and a ``TIELOx1`` whose net ``spare_N_low`` holds every input of
+group N low. The cells are named ``spare_N_I`` and are fixed and
+dont_touch. Their outputs are open, and no spare flip-flop is on a scan
+chain. A fix connects a spare's inputs away from its tie net and its output
+to the logic, in the metal layers alone.
 
 Hand-off views
 --------------
