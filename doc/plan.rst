@@ -733,7 +733,9 @@ and whose worst shift hold at sign-off was +17.4 ps at FF: the step from
 estimates to the extracted layout cost those links at most 7.6 ps. On
 t13 (freeze6's placement, this tree stage) the worst same-leaf link
 stands at +14.4 ps before repair, and the stage adds 21 shift hold
-buffers against freeze6's 3,894 and 402 that served both modes.
+buffers against freeze6's 3,894 and 402 that served both modes. The routed
+frozen design of release 1.2 (freeze7) carries 34 shift hold buffers and 2
+shared ones, and its hold at sign-off is +6.9 ps at FF in both modes.
 
 Outline
 -------

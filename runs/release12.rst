@@ -160,3 +160,75 @@ Spare cells
 With them in the layout the sign-off's ``equiv``, ``rtl``, ``gatesim``,
 ``structure``, ``constrained``, ``electrical``, ``lvs`` and ``drc`` pass on
 freeze7.
+
+Kit-update ECO (kit7)
+---------------------
+
+The ECO stage starts from freeze7's final database, swaps the 5,201
+banned ``SDFHx1`` for ``SDFHx2``, and repairs at the new capacitance.
+With the second hold round (finding H6) the log reads::
+
+    after the swap: setup WNS 9.2 ps, TNS 0.0 ps, hold WNS -11.5 ps, 1 slew and 0 capacitance violations.
+    after the first repair: setup WNS 9.2 ps, TNS 0.0 ps, hold WNS 10.0 ps, 0 slew and 0 capacitance violations.
+    after repair: setup WNS 9.2 ps, TNS 0.0 ps, hold WNS 10.0 ps, 0 slew and 0 capacitance violations.
+    ECO edits: 5201 cells resized, 266 added, 0 removed, 11389 nets to reroute.
+    ECO routing ends with 0 router markers, 0 antenna violations and 0 nets without wires.
+
+On kit6 the legalisation after the repair had taken hold from +10.0 to
++4.7 ps on estimates. On kit7 it moved nothing that mattered, so the second
+round found no endpoint under the margin, and hold at sign-off is
++11.4 ps at FF (kit6: +6.5 ps). Setup repair did not raise the 9.2 ps on
+estimates to its 15 ps margin. The routed layout read -6.6 ps before the
+final stage's flavour swap and +7.3 ps after 22 cells went to SLVT
+(``FLW-0981``); the sign-off reads +12.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - kit6
+     - kit7
+   * - cells resized, added, removed (sign-off ``frozen``)
+     - 5,202, 271, 0
+     - 5,223, 266, 0
+   * - nets rerouted (sign-off ``frozen``)
+     - 16,730
+     - 13,024
+   * - instances
+     - 68,816
+     - 65,745
+   * - setup at SS routed, before and after the final swap
+     - -6.2, +9.2 ps (3 swaps)
+     - -6.6, +7.3 ps (22 swaps)
+   * - sign-off setup (func, SS) / hold (FF)
+     - +9.2 / +6.5 ps
+     - +12.2 / +11.4 ps
+   * - skew SS / TT / FF, own clock report
+     - 50.5 / 44.0 / 41.3 ps
+     - 45.6 / 33.9 / 31.9 ps
+   * - clock pin slew at TT
+     - 50.5 ps
+     - 57.0 ps
+   * - hold buffers, shift / functional / both
+     - 
+     - 39 / 1,469 / 2
+   * - clock network power, workload, TT
+     - 2.57 mW
+     - 2.43 mW
+   * - standard-cell power, workload / idle
+     - 11.24 / 0.791 mW (7.0%)
+     - 11.00 / 0.790 mW (7.2%)
+   * - SLVT share
+     - 13.0%
+     - 13.8%
+   * - static IR drop, VDD / VSS
+     - 0.94% / 0.97%
+     - 0.94% / 0.97%
+   * - sign-off
+     - OPEN, 28 pass, mutants open
+     - OPEN, 28 pass, mutants open
+
+The banned-cell check finds none in the ECO's netlist (66,155 instances
+with fill and taps), and the ECO's floorplan check, the scan shift script
+(all eight chains) and the power ratio pass. The ECO keeps the 702 spare
+cells, which the sign-off's ``frozen`` check counts as unchanged logic.

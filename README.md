@@ -12,69 +12,76 @@ file macros. A late kit update (x1 flip-flops, x1 clock gates and AOI and OAI
 cells of seven or more inputs banned, 12% more wire capacitance on M1 to M5)
 is absorbed by ECO on the frozen design's signed-off database.
 
-![Standard cells by unit, run kit6](runs/kit6_units.png)
+![Standard cells by unit, run kit7](runs/kit7_units.png)
 
-The picture is the routed ECO layout of run kit6. Lane 0's memories stand
+The picture is the routed ECO layout of run kit7. Lane 0's memories stand
 along the north edge and lane 1's along the south edge, with their pin
 channels between the pairs. The pool file fills the centre band, each
 lane's pipeline sits at the west end of its half, and the scan engines and
-replay logs fill the east. The clock tree of the frozen design is in
-`runs/freeze6_clock_tree.png`: the seven unit clock gates are cloned into
-27 by region and fed from a spine and a tap for each region.
+replay logs fill the east. The yellow marks are the 54 groups of spare
+cells. The clock tree of the frozen design is in
+`runs/freeze7_clock_tree.png`: the seven unit clock gates are cloned into
+27 by region and fed from a spine and a tap for each region. Its scan
+chains, stitched leaf by leaf along the tree, are in
+`runs/freeze7_scan_chains.png`.
 
-## Status: release 1.1, not signed off
+## Status: release 1.2, not signed off
 
-Release 1.1 is the ECO'd design of run kit6 and its hand-off views, made
-from the frozen design of run freeze6. It replaces release 1.0's clock tree
-and recovers setup margin, with the RTL and the testbench unchanged. It is
+Release 1.2 is the ECO'd design of run kit7 and its hand-off views, made
+from the frozen design of run freeze7. Both are the runs of one
+`make -j2 signoff JOBS=6` from a fresh clone of commit `24a418c` with an
+empty `build/` (run record, Release 1.2 clean-checkout sign-off). Release
+1.2 buffers every scan input, stitches the scan chains again along the
+clock tree with a hold margin of their own, puts delay cells into the tree
+and adds spare cells, with the RTL and the testbench unchanged. It is
 **not signed off**:
 
 - Mutants: the testbench catches 24 of 30 mutants in the draw over all
   modules against the 26 that the limits ask for, on both designs. Each of
   the seven survivors missed three further tests from the interface
   (Admission bank testbench, Surviving mutants).
-- The frozen design fails the sign-off's `port_buffers` item: `scan_in[5]`
-  feeds its chain's first flip-flop with no buffer between. The ECO buffers
-  every such input port, so the hand-off design passes it.
-- Clock network power on the workload run is 2.52 mW against the 2.0 mW
-  target of release 1.1 (3.01 mW in release 1.0).
-- `make signoff` has not been run from an empty `build/` for release 1.1
-  (see below).
+- Clock network power on the workload run is 2.39 mW on freeze7 and
+  2.43 mW on kit7 against the 2.0 mW target, after two attempts.
+- Functional hold buffers: 1,214 (and 2 shared with scan inputs) against
+  the 1,100 of freeze6 that release 1.2 asks not to exceed.
 
-Figures come from the frozen RTL (commit `d8f3376`). Release 1.0's come from
-runs freeze4 and kit4, whose stage inputs are as in commit `f92db20`.
-Release 1.1's come from run freeze6, whose stage inputs are as in commit
-`cb9780e`, and run kit6, whose ECO stage is that of commit `60a80e4`. A row
-that names another run says so.
+Figures come from the frozen RTL (commit `d8f3376`). Release 1.1's come
+from run freeze6, whose stage inputs are as in commit `cb9780e`, and run
+kit6, whose ECO stage is that of commit `60a80e4`. Release 1.2's come from
+runs freeze7 and kit7, built from commit `24a418c`. Release 1.0's columns
+are in the runs table (Runs, Release 1.0 figures). A row that names
+another run says so.
 
-| Target | Limit | 1.0 frozen (freeze4) | 1.0 ECO (kit4) | 1.1 frozen (freeze6) | 1.1 ECO (kit6) | Measured by |
+| Target | Limit | 1.1 frozen (freeze6) | 1.1 ECO (kit6) | 1.2 frozen (freeze7) | 1.2 ECO (kit7) | Measured by |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sustained events a cycle during a migration | 2.0 | 2.000 | same RTL | 2.000 | same RTL | bench `test=workload` |
 | Migration under full uniform load | 1,000 cycles | 287 cycles | same RTL | 287 cycles | same RTL | bench `test=workload` |
 | Verdict latency | 6 cycles | 5 cycles | same RTL | 5 cycles | same RTL | every bench run |
 | Line and branch coverage | 90% | 99.76%, 99.66% | same RTL | 99.76%, 99.66% | same RTL | signoff coverage |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (fails), 19 of 20 | same RTL | 24 of 30 (fails), 19 of 20 | same RTL | signoff mutants |
-| Instances before scan | about 48,000 | 64,894 at 8 pools (corrected estimate, see the plan, Size) | | same synthesis | | synthesis of freeze2 |
-| Die area, outline | at most 21,600 um2, 1.4:1 | 21,222 um2, 172.368 x 123.12 um, 1.400:1 | unchanged (frozen check) | unchanged | unchanged (frozen check) | signoff goals, floorplan check |
-| Utilisation at floorplan | 52% | 52.9% | | 52.9% | | floorplan check |
-| Instances, routed | | 70,690 | 71,199 | 68,545 | 68,816 | stage figures |
-| Clock tree cells on `clk_core` (with the `clk_cfg` tree) | at most 620 (release 1.1) | 1,214 (1,231) | same tree | 537 (554) | same tree | clock figures |
-| Latest `clk_core` sink at SS, on estimates after the tree | at most 300 ps (release 1.1) | 403.4 ps | | 286.5 ps | | clock figures |
-| `clk_core` latency at SS, routed | | 336.2 to 394.2 ps | | 233.9 to 281.4 ps | 240.8 to 291.3 ps | own clock report |
-| Sign-off setup at SS before any swap of the final stage | at least +18 ps (release 1.1) | -6.8 ps | | +27.9 ps (no swap) | -6.2 ps, +9.2 ps after 3 swaps | final stage log |
-| Sign-off setup and hold, every mode and corner | 0 ps | +5.5 ps (func, SS), +16.4 ps (FF) | +5.9 ps (func, SS), +9.6 ps (FF) | +27.9 ps (func, SS), +17.4 ps (FF) | +9.2 ps (func, SS), +6.5 ps (FF) | signoff slack |
-| Skew within `clk_core`, SS / TT / FF | 80 ps; 70 ps at SS for release 1.1 | 58.0 / 42.4 / 37.9 ps | 61.5 / 46.4 / 40.9 ps | 47.5 / 39.0 / 36.6 ps | 50.5 / 44.0 / 41.3 ps | own clock report, both modes |
-| Clock pin slew at TT | 60 ps | 44.6 ps | 47.0 ps | 54.3 ps | 50.5 ps | own clock report |
-| SLVT share of instances | at most 28% | 12.1% | 12.9% | 13.0% | 13.0% | own script |
-| Clock network power, workload, TT | at most 2.0 mW (release 1.1) | 3.01 mW | | 2.52 mW (fails) | 2.57 mW | power ratio script's report |
-| Standard-cell power at full load, SRAMs excluded | lower than release 1.0 by at least the clock saving | 11.86 mW | 12.22 mW | 10.98 mW (0.88 mW lower, clock 0.50 mW lower) | 11.24 mW (0.98 mW lower than kit4) | own script |
-| Idle to full standard-cell power, SRAMs excluded | at most 15% | 5.2% (0.616 mW idle) | 5.2% (0.638 mW idle) | 7.1% (0.774 mW idle) | 7.0% (0.791 mW idle) | own script |
+| Instances before scan | about 48,000 | 64,894 at 8 pools (corrected estimate, see the plan, Size) |  | same synthesis |  | synthesis of freeze2 |
+| Die area, outline | at most 21,600 um2, 1.4:1 | 21,222 um2, 172.368 x 123.12 um, 1.400:1 | unchanged (frozen check) | 21,222 um2, 172.368 x 123.12 um, 1.400:1 | unchanged (frozen check) | signoff goals, floorplan check |
+| Utilisation at floorplan | 52% | 52.9% |  | 52.9% |  | floorplan check |
+| Instances, routed |  | 68,545 | 68,816 | 65,479 (702 spare and 54 tie cells among them) | 65,745 | stage figures |
+| Clock tree cells on `clk_core` (with the `clk_cfg` tree) | at most 620 (release 1.1) | 537 (554) | same tree | 549 (574) | same tree | clock figures |
+| Latest `clk_core` sink at SS, on estimates after the tree | at most 300 ps (release 1.1) | 286.5 ps |  | 291.9 ps |  | clock figures |
+| `clk_core` latency at SS, routed |  | 233.9 to 281.4 ps | 240.8 to 291.3 ps | 233.6 to 287.4 ps | 239.6 to 285.2 ps | own clock report |
+| Sign-off setup at SS before any swap of the final stage | at least +18 ps (release 1.1) | +27.9 ps (no swap) | -6.2 ps, +9.2 ps after 3 swaps | +33.1 ps (no swap) | -6.6 ps, +7.3 ps after 22 swaps | final stage log |
+| Sign-off setup and hold, every mode and corner | 0 ps | +27.9 ps (func, SS), +17.4 ps (FF) | +9.2 ps (func, SS), +6.5 ps (FF) | +33.1 ps (func, SS), +6.9 ps (FF) | +12.2 ps (func, SS), +11.4 ps (FF) | signoff slack |
+| Skew within `clk_core`, SS / TT / FF | 80 ps; 70 ps at SS for release 1.1 | 47.5 / 39.0 / 36.6 ps | 50.5 / 44.0 / 41.3 ps | 53.8 / 41.1 / 37.9 ps | 45.6 / 33.9 / 31.9 ps | own clock report, both modes |
+| Clock pin slew at TT | 60 ps | 54.3 ps | 50.5 ps | 56.1 ps | 57.0 ps | own clock report |
+| SLVT share of instances | at most 28% | 13.0% | 13.0% | 13.8% | 13.8% | own script |
+| Clock network power, workload, TT | at most 2.0 mW (release 1.1) | 2.52 mW (fails) | 2.57 mW | 2.39 mW (fails) | 2.43 mW | power ratio script's report |
+| Standard-cell power at full load, SRAMs excluded | lower than release 1.0 by at least the clock saving | 10.98 mW (0.88 mW lower, clock 0.50 mW lower) | 11.24 mW (0.98 mW lower than kit4) | 10.77 mW (0.21 mW lower than freeze6) | 11.00 mW (0.24 mW lower than kit6) | own script |
+| Idle to full standard-cell power, SRAMs excluded | at most 15% | 7.1% (0.774 mW idle) | 7.0% (0.791 mW idle) | 7.2% (0.777 mW idle) | 7.2% (0.790 mW idle) | own script |
+| Hold buffers, shift / functional / both | at most 1,300 for shift; functional and both at most 1,100 (release 1.2) | 4,012 / 679 / 421 | | 34 / 1,214 / 2 (functional misses) | 39 / 1,469 / 2 | clock figures, hold buffers by path |
+| Spare cells | about one a hundred instances (release 1.2) | none | none | 702 in 54 groups, with 54 tie cells | same cells (frozen check) | floorplan check, spare cells |
 | Scan shift through every chain | all chains | all eight, 0 of 256 bits wrong | all eight, 0 of 256 bits wrong | all eight, 0 of 256 bits wrong | all eight, 0 of 256 bits wrong | own script |
 | Control outputs known after reset (four-state) | none unknown | none unknown | same RTL | none unknown | same RTL | `make xcheck` |
 | Static IR drop, VDD / VSS | 2.5% | 0.94% / 0.97% | 0.94% / 0.97% | 0.94% / 0.97% | 0.94% / 0.97% | signoff ir |
 | Banned cells in the netlist | none | 5,201 `SDFHx1` (kit as installed) | none | 5,201 `SDFHx1` (kit as installed) | none | `make kit-banned-check` |
-| ECO changes | | | 5,765 cells resized (5,201 banned flip-flops among them), 153 added, 0 removed, 17,810 nets rerouted | | 5,202 cells resized (5,201 banned flip-flops among them), 271 added, 0 removed, 16,730 nets rerouted | signoff frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open | SIGNOFF OPEN: 28 checks pass, `frozen` among them, mutants open | SIGNOFF OPEN: 26 checks pass, mutants and `electrical` (`port_buffers`) open | SIGNOFF OPEN: 28 checks pass, `frozen` and `electrical` among them, mutants open | `signoff run --record` |
+| ECO changes |  |  | 5,202 cells resized (5,201 banned flip-flops among them), 271 added, 0 removed, 16,730 nets rerouted |  | 5,223 cells resized (5,201 banned flip-flops and 22 setup swaps among them), 266 added, 0 removed, 13,024 nets rerouted | signoff frozen |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, mutants and `electrical` (`port_buffers`) open | SIGNOFF OPEN: 28 checks pass, `frozen` and `electrical` among them, mutants open | SIGNOFF OPEN: 27 checks pass, `electrical` among them, mutants open | SIGNOFF OPEN: 28 checks pass, `frozen` and `electrical` among them, mutants open | `signoff run --record` |
 
 Flat timing across a hierarchy does not apply: the bank is a single flat
 level.
@@ -97,49 +104,49 @@ change, so `eco/` holds no patch.
 Closed:
 
 - Specification (Admission bank interface, Admission bank plan), review
-  table (Design review, with the later changes and the release 1.1 clock
-  tree) and integration notes.
+  table (Design review, with the later changes, the release 1.1 clock tree
+  and release 1.2) and integration notes.
 - Murphi models of the migration protocol and of one lane's pipeline, each
   with deliberate faults that they catch (Migration protocol models).
-- Release 1.0's clock tree and setup loss measured on freeze4, rebuilt from
-  its commit (run record, Release 1.0 clock tree and setup loss).
 - The clock tree by region (plan, Clock tree), chosen over twelve trials on
-  freeze4's placement (run record, Clock tree trials): 537 cells on
-  `clk_core`, the latest sink at 286.5 ps at SS after the tree, 47.5 ps of
-  skew routed.
-- Setup margin: the frozen design of run freeze6 keeps +27.9 ps at SS with
-  no swap in its final stage (run record, Release 1.1 frozen design).
-- The kit-update ECO (run kit6) on freeze6's final database, which now also
-  buffers any input port that meets logic directly.
+  freeze4's placement (run record, Clock tree trials).
+- Release 1.2's changes, judged at the tree stage and global route on
+  freeze6's placement before the full run (run record, Release 1.2 trials):
+  - every `scan_in` port has a buffer of its own, and the frozen design
+    passes `electrical` (finding H1);
+  - the chains are stitched again along the tree and the scan inputs are
+    repaired at a hold margin of 12 ps: 34 shift hold buffers on freeze7
+    against 4,012 on freeze6 (H2, plan, Scan chains);
+  - 702 spare cells in 54 groups, fixed, tied, off the chains, for a
+    metal-only fix after hand-off (H4, plan, Spare cells);
+  - the final stage's key digests the extraction rules' content (H5);
+  - the ECO repairs hold once more on the legal placement (H6);
+  - review findings F1 (clone enables repaired in the tree stage) and F4
+    (emptied leaves removed).
+- `make signoff` from a fresh clone with an empty `build/`, at the release
+  commit, in 3 h 57 min (run record, Release 1.2 clean-checkout sign-off).
 - Our own scripts run in `make signoff` on both runs, each with a failing
-  case in `tests/cases/`. `runs/signoff.csv` is recorded from freeze6 and
-  kit6.
+  case in `tests/cases/`. `runs/signoff.csv` is recorded from freeze7 and
+  kit7.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
 - Mutants: 24 of 30 caught in the draw over all modules, against 26, after
   three further attempts on each survivor.
-- `port_buffers` on the frozen design (freeze6): `scan_in[5]` has no buffer
-  before its chain's first flip-flop. Release 1.0 had a hold buffer on every
-  scan input. Scan stitching does not yet buffer scan inputs as it does
-  scan outputs, and the next frozen run needs that change.
-- Clock network power: 2.52 mW against 2.0 mW, after one full attempt.
-- Review findings F1 to F4 of the new tree (Design review, Release 1.1
-  clock tree): the enable nets of the clones are unbuffered until global
-  route, the root and first spine repeater miss the slew target on
-  estimates, eight memory clock pins are 10 to 22 ps early on estimates,
-  and one emptied leaf buffer stays clocked. None breaks a limit on the
-  routed runs, and each is for the next change to the tree stage.
-- `make signoff` has not been run from an empty `build/` for release 1.1.
-  A clean run of release 1.0 took 7 h 9 min at 8 threads, longer than a
-  working session here. Release 1.1's runs were made by the same make
-  targets, stage by stage, and `make -j2 signoff` then ran on them with
-  `build/flow/frozen` and `build/flow/kit` linked to freeze6 and kit6 and
-  every stage up to date by its content key. `make -j2 signoff` runs the
-  frozen design's sign-off beside the ECO.
-- The ECO run kit4 was not rebuilt for measurement: its rebuild was stopped
-  to keep memory for freeze6's routing. Its figures in the table are
-  release 1.0's records.
+- Clock network power: 2.39 mW against 2.0 mW after two attempts (run
+  record, Release 1.2 runs). The leaf drivers keep 1.65 mW.
+- Functional hold buffers: 1,214 and 2 shared, against 1,100. The
+  functional endpoints that shared a buffer with a scan input on freeze6
+  now need one of their own.
+- Review findings F2 (root and first spine repeater over the slew target
+  on estimates, warned by the tree stage) and F3 (memory clock pins early
+  on estimates) stay, after the fixes tried on t13 made the latency worse
+  (Design review, Release 1.1 clock tree). The routed clock pin slew at TT
+  is 56.1 ps on freeze7, against 60 ps.
+- Hold at sign-off is thinner than in release 1.1: +6.9 ps at FF on the
+  frozen design (freeze6 +17.4 ps) and +11.4 ps on the ECO.
+- The kit update's runs freeze4 and kit4 were not rebuilt; their figures
+  are release 1.0's records.
 
 ## Tools
 
@@ -170,9 +177,10 @@ floorplan and scan check (and its failing case), and the four-state check.
 | `make kit-platform` | the kit update's variant platform, in `build/kit_update` |
 | `make kit` | the kit-update ECO on the frozen design's final database, to GDS and views, in `build/flow/kit` |
 | `make signoff` | both of the above, the full `signoff run` with `--record` on each, and our own scripts with their failing cases (hours; outside CI); with `-j2` the frozen design's sign-off runs beside the ECO |
-| `make clock-figures RUN=run STAGE=cts\|grt\|final\|power` | clock tree cells by role, latency per subtree, clock and data parts of the 20 worst setup paths, hold buffers by path, and clock power by role (`power` reads the power ratio script's activity) |
+| `make clock-figures RUN=run STAGE=cts\|grt\|final\|power\|cts_power` | clock tree cells by role, latency per subtree, clock and data parts of the 20 worst setup paths, hold buffers by path, and clock power by role (`power` reads the power ratio script's activity, `cts_power` judges the tree stage on estimates) |
+| `make scan-link-figures RUN=run` | shift hold of every scan link before repair, by the common point of its clock paths, on the tree stage's database |
 | `make banned-cells NETLIST=file` | fails on any banned cell in a netlist |
-| `make pictures RUN=run` | pictures of the units and of the clock tree |
+| `make pictures RUN=run` | pictures of the units with the spare cells, of the clock tree and of the scan chains |
 | `make gds RUN=new ECO_FROM=run` | clock-slew ECO stage (`flow/eco.tcl`) on the routed database of `run` |
 | `make model` | both Murphi models (rumur) |
 | `make model-faults` | each deliberate model fault must fail |
