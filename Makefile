@@ -26,7 +26,7 @@ xcheck:
 # SIGN-OFF
 # Rebuilds the frozen design and the kit-update ECO to GDS and views, runs
 # the sign-off command in full on each with --record, and our own scripts,
-# each with its failing case. The ECO starts from the frozen run's final
+# each with its failing case, then the run record's figures. The ECO starts from the frozen run's final
 # database, so a change to the frozen design also remakes the ECO.
 FROZEN_RUN ?= frozen
 FROZEN_ECO_FROM ?=
@@ -56,6 +56,7 @@ signoff-frozen: frozen
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FROZEN_RUN) --record -j $(JOBS) --out build/signoff/$(FROZEN_RUN) || status=1; \
 	$(call signoff_timing_views,$(FROZEN_RUN)) || status=1; \
 	$(MAKE) signoff-scripts signoff-scripts-bad floorplan-check floorplan-check-bad xcheck $(FROZEN_VARS) || status=1; \
+	$(MAKE) run-figures $(FROZEN_VARS) || status=1; \
 	exit $$status
 
 signoff-kit: kit
@@ -64,11 +65,14 @@ signoff-kit: kit
 	  --out build/signoff/$(KIT_RUN) || status=1; \
 	$(call signoff_timing_views,$(KIT_RUN)) || status=1; \
 	$(MAKE) signoff-scripts kit-banned-check banned-cells-bad kit-floorplan-check $(KIT_VARS) || status=1; \
+	$(MAKE) run-figures $(KIT_VARS) || status=1; \
 	exit $$status
 
 # STAGES
 include flow/flow.mk
 include flow/backend.mk
+include flow/figures.mk
+include flow/hold_figures.mk
 include flow/kit_eco.mk
 include model/model.mk
 include flow/pictures.mk

@@ -1,21 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  return $path
-}
-
-proc fail {text} {
-  puts "clock_figures: $text"
-  exit 1
-}
+set script_name clock_figures
+source [file join [file dirname [info script]] tree_procs.tcl]
 
 set stage [setting FIGURES_STAGE]
 if {$stage ni {cts grt final power cts_power}} {
@@ -24,15 +8,6 @@ if {$stage ni {cts grt final power cts_power}} {
 set report [open [setting FIGURES_REPORT] w]
 set clock_name clk_core
 set delay_master [regsub {_ASAP7_75t_.*} [setting CLOCK_DELAY_BUFFER] {}]
-
-proc say {text} {
-  puts $text
-  puts $::report $text
-}
-
-proc ps {value} {
-  return [format %.1f $value]
-}
 
 # LIBRARIES, DATABASE AND CONSTRAINTS
 # Power is judged at the typical corner, as the idle power ratio is; every
@@ -78,191 +53,10 @@ say "clock figures of [setting FIGURES_RUN], stage $stage"
 say "database [setting FIGURES_ODB]"
 say "corner $corner, mode func (scan_en at 0), parasitics: $parasitics"
 
-# TREE WALK
-# From the clk_core port through buffers, inverters and clock gates. A
-# register or memory clock pin on a tree net is a sink, any other pin an
-# other load. Each cell and sink records its driver, the nearest clock gate
-# above it and its depth in tree cells. The memory write clock is not a
-# register clock in its Liberty view, so the clock attribute of the pin
-# counts as well.
+# TREE WALK AND ROLES
 set block [ord::get_db_block]
-
-source [file join [file dirname [info script]] tree_procs.tcl]
-
-set port [$block findBTerm $clock_name]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-  fail "no net on the $clock_name port"
-}
-set cells [dict create]
-set sinks {}
-set other_loads {}
-set queue [list [$port getNet] "" free 0]
-while {[llength $queue]} {
-  set queue [lassign $queue net driver owner depth]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![is_tree_master $master]} {
-      set pin [sta_pin $iterm]
-      if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
-        lappend sinks [list $pin $driver $owner $depth]
-      } else {
-        lappend other_loads [list [get_full_name $pin] $driver]
-      }
-      continue
-    }
-    if {[dict exists $cells $name]} {
-      fail "tree cell $name is reached twice"
-    }
-    set out [output_net $inst]
-    dict set cells $name [dict create inst $inst master $master driver $driver owner $owner in $net \
-      depth [expr {$depth + 1}] out $out]
-    if {$out ne "NULL"} {
-      set below [expr {[is_gate_master $master] ? $name : $owner}]
-      lappend queue $out $name $below [expr {$depth + 1}]
-    }
-  }
-}
-if {![llength $sinks]} {
-  fail "$clock_name reaches no clock sink"
-}
-
-# Loads of every tree cell.
-dict for {name cell} $cells {
-  set tree_loads($name) {}
-  set sink_loads($name) 0
-  set foreign_loads($name) 0
-}
-dict for {name cell} $cells {
-  set driver [dict get $cell driver]
-  if {$driver ne ""} {
-    lappend tree_loads($driver) $name
-  }
-}
-foreach sink $sinks {
-  set driver [lindex $sink 1]
-  if {$driver ne ""} {
-    incr sink_loads($driver)
-  }
-}
-foreach load $other_loads {
-  set driver [lindex $load 1]
-  if {$driver ne ""} {
-    incr foreign_loads($driver)
-  }
-}
-
-# ROLES
-# Topology decides first, in this order:
-#   gate      an ICG master
-#   root      a cell with a clock gate anywhere below it
-#   leaf      a cell that drives a sink or any other load outside the tree
-#   root      a cell of an unbranched chain below the port or a root cell,
-#             the head of the free-running tree
-#   gated     a cell of an unbranched chain below a gate, the gated trunk
-# A delay buffer in such a chain counts as a delay. The name decides the
-# rest: clk_delay* and unbranched CLOCK_DELAY_BUFFER masters are delays,
-# clk_repeater* repeaters, clk_core_root and clk_core_free root,
-# clk_gate_trunk* gated trunks and clkbuf_* the builder's inner levels. A
-# cell that fits none stops the script.
-set above_gate {}
-dict for {name cell} $cells {
-  if {![is_gate_master [dict get $cell master]]} continue
-  set up [dict get $cell driver]
-  while {$up ne "" && ![dict exists $above_gate $up]} {
-    dict set above_gate $up 1
-    set up [dict get $cells $up driver]
-  }
-}
-
-proc single_load_net {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return [expr {$loads == 1}]
-}
-
-proc is_delay {name cell} {
-  global delay_master
-  if {[string match clk_delay* $name]} {
-    return 1
-  }
-  set size [regsub {_ASAP7_75t_.*} [dict get $cell master] {}]
-  return [expr {$size eq $delay_master && [llength $::tree_loads($name)] == 1}]
-}
-
-# In an unbranched chain every cell drives a single net with a single load,
-# and every cell but the first is the only load of its input net. The first
-# may share its input, as the free-running tree's head shares the root's.
-proc is_chain_cell {name first} {
-  global cells above_gate tree_loads
-  set cell [dict get $cells $name]
-  if {[is_gate_master [dict get $cell master]] || [dict exists $above_gate $name]} {
-    return 0
-  }
-  if {[dict get $cell out] eq "NULL" || [llength $tree_loads($name)] != 1} {
-    return 0
-  }
-  return [expr {($first || [single_load_net [dict get $cell in]]) && [single_load_net [dict get $cell out]]}]
-}
-
-set chain {}
-dict for {name cell} $cells {
-  set driver [dict get $cell driver]
-  if {$driver eq "" || [dict exists $above_gate $driver]} {
-    set kind root
-  } elseif {[is_gate_master [dict get $cells $driver master]]} {
-    set kind gated
-  } else {
-    continue
-  }
-  set first 1
-  while {[is_chain_cell $name $first]} {
-    dict set chain $name $kind
-    set name [lindex $tree_loads($name) 0]
-    set first 0
-  }
-}
-
-set roles {gate root gated leaf delay repeater builder}
-set role_names [dict create gate "clock gates" root "root and root trunk" gated "gated trunks" \
-  leaf "leaf drivers" delay "delay buffers" repeater "repeaters" builder "other builder cells"]
-set role_of [dict create]
-set unplaced {}
-dict for {name cell} $cells {
-  set master [dict get $cell master]
-  if {[is_gate_master $master]} {
-    set role gate
-  } elseif {[dict exists $above_gate $name]} {
-    set role root
-  } elseif {$sink_loads($name) || $foreign_loads($name)} {
-    set role leaf
-  } elseif {[dict exists $chain $name]} {
-    set role [expr {[is_delay $name $cell] ? "delay" : [dict get $chain $name]}]
-  } elseif {[is_delay $name $cell]} {
-    set role delay
-  } elseif {[string match clk_repeater* $name]} {
-    set role repeater
-  } elseif {$name in {clk_core_root clk_core_free}} {
-    set role root
-  } elseif {[string match clk_gate_trunk* $name]} {
-    set role gated
-  } elseif {[string match clkbuf_* $name]} {
-    set role builder
-  } else {
-    lappend unplaced "$name ($master)"
-    continue
-  }
-  dict set role_of $name $role
-}
-if {[llength $unplaced]} {
-  fail "[llength $unplaced] tree cells fit no role: [join [lrange $unplaced 0 9] {, }]"
-}
+walk_clock_tree $clock_name
+assign_tree_roles
 
 # TREE CELLS BY ROLE
 proc histogram {items} {
@@ -687,32 +481,6 @@ if {[llength $losses]} {
 # buffers and inverters to the pins that it feeds: a scan input (SI) of an
 # SDFH flip-flop makes it a shift path buffer, any other pin a functional
 # one.
-proc end_pins {inst} {
-  set found {}
-  set queue [list $inst]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue inst]
-    if {[dict exists $seen [$inst getName]]} continue
-    dict set seen [$inst getName] 1
-    set net [output_net $inst]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-        lappend queue $load
-      } else {
-        lappend found [list [[$load getMaster] getName] [[$iterm getMTerm] getName]]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  return $found
-}
-
 set repair [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $cells [$inst getName]]} continue
@@ -730,23 +498,17 @@ foreach prefix [lsort [dict keys $repair]] {
 set kinds [dict create shift {} functional {} both {} open {}]
 set ends [dict create shift {} functional {} both {} open {}]
 foreach inst [expr {[dict exists $repair hold] ? [dict get $repair hold] : {}}] {
-  set shift 0
-  set functional 0
+  set fanout [end_pins $inst]
   set pins {}
-  foreach pin [end_pins $inst] {
+  foreach pin $fanout {
     lassign $pin master name
-    if {[string match SDFH* $master] && $name eq "SI"} {
-      set shift 1
-    } else {
-      set functional 1
-    }
     if {$master eq "port"} {
       lappend pins port
     } else {
       lappend pins [regsub {x[0-9a-z]*_ASAP7_75t_.*} $master {}]/[regsub {\[[0-9]+\]$} $name {}]
     }
   }
-  set kind [expr {$shift && $functional ? "both" : $shift ? "shift" : $functional ? "functional" : "open"}]
+  set kind [fanout_kind $fanout]
   dict lappend kinds $kind [[$inst getMaster] getName]
   dict set ends $kind [concat [dict get $ends $kind] [lsort -unique $pins]]
 }

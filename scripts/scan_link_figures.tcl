@@ -1,21 +1,5 @@
-proc fail {text} {
-  puts "scan_link_figures: $text"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-  return $path
-}
+set script_name scan_link_figures
+source [file join [file dirname [info script]] tree_procs.tcl]
 
 set mode [setting LINK_MODE]
 if {$mode ni {shift func}} {
@@ -28,19 +12,6 @@ if {![string is double -strict $margin]} {
 }
 set report [open [setting LINK_REPORT] w]
 
-proc say {text} {
-  puts $text
-  puts $::report $text
-}
-
-proc ps {value} {
-  return [format %.1f $value]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 # LIBRARIES AND DATABASE
 foreach lib [setting ${corner}_LIB_FILES] {
   read_liberty [need_file $lib]
@@ -49,121 +20,12 @@ read_db [need_file [setting LINK_ODB]]
 set block [ord::get_db_block]
 
 # CLOCK TREES
-# Each clock port's tree is walked through buffers, inverters and clock
-# gates. A cell records its driver, so the common point of two sinks is
-# found by walking up from both. Cells with a gate below them form the root
-# and trunk.
-source [file join [file dirname [info script]] tree_procs.tcl]
-
-set parent [dict create]
-set owner [dict create]
-set tree_clock [dict create]
-set gate_cell [dict create]
-set sink_driver [dict create]
-foreach clock_name {clk_core clk_cfg} {
-  set port [$block findBTerm $clock_name]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    fail "no net on the $clock_name port"
-  }
-  set queue [list [$port getNet] $clock_name free]
-  while {[llength $queue]} {
-    set queue [lassign $queue net driver gate]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      set master [[$inst getMaster] getName]
-      if {![is_tree_master $master]} {
-        dict set sink_driver [get_full_name [sta_pin $iterm]] $driver
-        continue
-      }
-      if {[dict exists $parent $name]} {
-        fail "tree cell $name is reached twice"
-      }
-      dict set parent $name $driver
-      dict set owner $name $gate
-      dict set tree_clock $name $clock_name
-      if {[is_gate_master $master]} {
-        dict set gate_cell $name 1
-      }
-      set out [output_net $inst]
-      if {$out ne "NULL"} {
-        lappend queue $out $name [expr {[is_gate_master $master] ? $name : $gate}]
-      }
-    }
-  }
-}
+trace_clock_ports {clk_core clk_cfg} 0
 if {![dict size $sink_driver]} {
   fail "the clock trees reach no sink"
 }
 
-set above_gate [dict create]
-foreach name [dict keys $gate_cell] {
-  set up [dict get $parent $name]
-  while {[dict exists $parent $up] && ![dict exists $above_gate $up]} {
-    dict set above_gate $up 1
-    set up [dict get $parent $up]
-  }
-}
-
-proc ancestors {cell} {
-  set chain {}
-  while {[dict exists $::parent $cell]} {
-    lappend chain $cell
-    set cell [dict get $::parent $cell]
-  }
-  return [lappend chain $cell]
-}
-
-# The common point of the clock paths to two sink pins, as a class:
-#   leaf     the same leaf driver
-#   gate     the same gate clone, on different leaf drivers
-#   ungated  a branch with no gate in it (the free-running tree, clk_cfg)
-#   trunk    the root and trunk alone
-proc common_class {launch capture} {
-  global sink_driver parent owner gate_cell above_gate tree_clock
-  foreach pin [list $launch $capture] {
-    if {![dict exists $sink_driver $pin]} {
-      return "none"
-    }
-  }
-  set launch_leaf [dict get $sink_driver $launch]
-  set capture_leaf [dict get $sink_driver $capture]
-  set clock [expr {[dict exists $tree_clock $launch_leaf] ? [dict get $tree_clock $launch_leaf] : $launch_leaf}]
-  if {$launch_leaf eq $capture_leaf} {
-    return "$clock leaf"
-  }
-  set above [ancestors $launch_leaf]
-  foreach cell [ancestors $capture_leaf] {
-    if {$cell in $above} {
-      if {![dict exists $parent $cell]} {
-        return "$clock trunk"
-      }
-      if {[dict exists $gate_cell $cell] || [dict get $owner $cell] ne "free"} {
-        return "$clock gate"
-      }
-      if {[dict exists $above_gate $cell]} {
-        return "$clock trunk"
-      }
-      return "$clock ungated"
-    }
-  }
-  return "none"
-}
-
-set class_names [dict create leaf "same leaf driver" gate "same gate clone" ungated "same ungated branch" \
-  trunk "root and trunk only"]
-set class_order {}
-foreach clock_name {clk_core clk_cfg} {
-  foreach kind {leaf gate ungated trunk} {
-    lappend class_order "$clock_name $kind"
-  }
-}
-
-proc class_label {class} {
-  lassign $class clock kind
-  return "$clock [dict get $::class_names $kind]"
-}
+set class_order [clock_class_order]
 
 # HOLD BUFFERS
 # Repair names its hold buffers hold followed by a number. Each is followed
@@ -173,48 +35,12 @@ proc is_hold_buffer {inst} {
   return [expr {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
 }
 
-proc end_pins {inst} {
-  set found {}
-  set queue [list $inst]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue inst]
-    if {[dict exists $seen [$inst getName]]} continue
-    dict set seen [$inst getName] 1
-    set net [output_net $inst]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-        lappend queue $load
-      } else {
-        lappend found [list [[$load getMaster] getName] [[$iterm getMTerm] getName]]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  return $found
-}
-
 set hold_buffers {}
 set hold_kinds [dict create shift 0 functional 0 both 0 open 0]
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} continue
   lappend hold_buffers $inst
-  set shift 0
-  set functional 0
-  foreach pin [end_pins $inst] {
-    lassign $pin master name
-    if {[string match SDFH* $master] && $name eq "SI"} {
-      set shift 1
-    } else {
-      set functional 1
-    }
-  }
-  dict incr hold_kinds [expr {$shift && $functional ? "both" : $shift ? "shift" : $functional ? "functional" : "open"}]
+  dict incr hold_kinds [fanout_kind [end_pins $inst]]
 }
 if {![llength $hold_buffers]} {
   fail "no hold buffers in [setting LINK_ODB]"
@@ -323,29 +149,7 @@ if {$mode eq "func"} {
 }
 
 # REMOVE THE HOLD BUFFERS
-# Each buffer's loads move to its input net, and the buffer and its output
-# net go.
-foreach inst $hold_buffers {
-  set input [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  if {$input eq "NULL" || $output eq "NULL"} {
-    fail "hold buffer [$inst getName] is not connected on both sides"
-  }
-  if {[llength [$output getBTerms]] && [llength [$input getBTerms]]} {
-    fail "hold buffer [$inst getName] stands between two ports"
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  foreach bterm [$output getBTerms] {
-    $bterm disconnect
-    $bterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
+remove_hold_buffers $hold_buffers
 foreach inst [$block getInsts] {
   if {[is_hold_buffer $inst]} {
     fail "hold buffer [$inst getName] is still in the database"
@@ -374,12 +178,8 @@ set_propagated_clock [all_clocks]
 # left free, as the flow's own repair sees it.
 set gate_enables 0
 if {$mode eq "shift"} {
-  set port [$block findBTerm scan_en]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    fail "no net on the scan_en port"
-  }
   set scan_enables {}
-  set queue [list [$port getNet]]
+  set queue [list [port_net scan_en]]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
@@ -500,8 +300,7 @@ proc class_table {title rows count_label buffer_label} {
     set slacks [lmap entry $entries {dict get $entry slack}]
     set negative [llength [lmap slack $slacks {if {$slack >= 0.0} continue; set slack}]]
     set below [llength [lmap slack $slacks {if {$slack >= $margin} continue; set slack}]]
-    set label [expr {[llength $class] == 2 && [lindex $class 1] in {leaf gate ungated trunk} ? [class_label $class] : $class}]
-    say [format "%-34s %6d %6d %6d %8s %8s %8s %8s %8s %8d" $label [llength $entries] $negative $below \
+    say [format "%-34s %6d %6d %6d %8s %8s %8s %8s %8s %8d" [class_label $class] [llength $entries] $negative $below \
       [ps [mean $slacks]] [ps [tcl::mathfunc::min {*}$slacks]] \
       [column_mean $entries launch] [column_mean $entries skew] [column_mean $entries data] \
       [tcl::mathop::+ 0 {*}[lmap entry $entries {dict get $entry holds}]]]
@@ -555,7 +354,7 @@ if {$mode eq "shift"} {
       fail "the hold path to $endpoint starts at [get_full_name $start], not at [dict get $link launch]"
     }
     set class [common_class [dict get $link launch_clock] [dict get $link capture_clock]]
-    if {$class eq "none"} {
+    if {$class eq "no common clock point"} {
       fail "no common clock point for the link to $endpoint"
     }
     set figures [hold_figures $end]
@@ -621,9 +420,6 @@ if {$mode eq "shift"} {
         fail "no capture clock path for $endpoint"
       }
       set class [common_class [launch_clock_pin $start] [get_full_name [$target pin]]]
-      if {$class eq "none"} {
-        set class "no common clock point"
-      }
     }
     set figures [hold_figures $end]
     dict set figures holds [expr {[dict exists $pin_holds $endpoint] ? [dict get $pin_holds $endpoint] : 0}]
