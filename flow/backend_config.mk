@@ -34,6 +34,13 @@ export CLOCK_LEAF_TOLERANCE = 10
 export CLOCK_LEAF_TARGET_MARGIN = 0
 export CLOCK_LEAF_DELAY_ROUNDS = 1
 export CLOCK_SLEW_TARGET = 35
+# Leaves are sized down to their load (plan, Clock tree). On freeze7 a
+# leaf net's routed slew at TT came out at most 1.25 times its estimate at
+# SS, so 45 ps at SS stays under the 60 ps limit.
+export CLOCK_LEAF_SLEW_TARGET = 45
+# The builder's inner buffers then shrink while the latest sink below each
+# moves by no more than this (ps at SS).
+export CLOCK_INNER_DELAY_TOLERANCE = 2
 export CLOCK_WIRE_LIMIT = 40
 # A hop of 45 um kept the root and spine under the slew target, but its
 # extra repeaters made every gate's clock 20 ps later, and the latest sink
@@ -46,10 +53,14 @@ export CLOCK_SINK_REACH = 30
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/admission_bank_func.sdc
 # Repair margins cover the step from estimated to extracted parasitics.
 # Setup fell 30 ps from the tree to the routed layout on freeze4, and the
-# frozen layout must keep 18 ps before any swap for the kit update. Hold
-# fell about 17 ps on the first full run.
+# frozen layout must keep 18 ps before any swap for the kit update. On
+# freeze7 functional hold fell at most 10.3 ps from global route to the
+# extracted layout (plan, Hold margin).
 export SETUP_SLACK_MARGIN = 45
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
+# Hold repair cells. The platform bars the delay cells from every repair,
+# and the hold repairs lift that for themselves alone.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Hold margin of the scan links in shift, repaired after the functional
 # paths. Links within one leaf share their clock down to the leaf driver.
 export SHIFT_HOLD_MARGIN = 12

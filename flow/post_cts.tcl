@@ -5,6 +5,8 @@ set delay_buffer $::env(CLOCK_DELAY_BUFFER)
 set delay_cell $::env(CLOCK_DELAY_CELL)
 set leaf_tolerance $::env(CLOCK_LEAF_TOLERANCE)       ;# ps either side of the target
 set slew_target $::env(CLOCK_SLEW_TARGET)             ;# ps at the slow corner, on estimates
+set leaf_slew_target $::env(CLOCK_LEAF_SLEW_TARGET)   ;# ps, nets that reach sinks
+set inner_tolerance $::env(CLOCK_INNER_DELAY_TOLERANCE) ;# ps the latest sink may move when an inner buffer shrinks
 set wire_limit $::env(CLOCK_WIRE_LIMIT)               ;# um from a tree driver to its farthest load
 set keepout $::env(MEMORY_KEEPOUT)
 estimate_parasitics -placement
@@ -157,22 +159,38 @@ proc microns {point} {
   return [lmap value $point {expr {$value / double($dbu)}}]
 }
 
-# The size whose sinks' mean latency is nearest the target, among those
-# that keep the sinks' slew within the target. The largest if none does.
-proc best_size {leaf sizes target slew_target} {
+# A master swap drops the placement estimate of the cell's input net until
+# the next estimate_parasitics, which made a swapped buffer and its parent
+# look faster than they are. Both nets are estimated again at once.
+proc swap_master {inst master} {
+  $inst swapMaster $master
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+
+# The smallest size whose sinks' mean latency falls within the tolerance of
+# the target, else the one nearest it, among those that keep the sinks' slew
+# within the slew target. The largest if none does.
+proc best_size {leaf sizes target slew_target tolerance} {
   set best_master [lindex $sizes end]
   set best_error ""
   foreach master $sizes {
-    $leaf swapMaster $master
+    swap_master $leaf $master
     set trial [leaf_mean $leaf]
     if {$trial eq "" || [leaf_slew $leaf] > $slew_target} continue
     set error [expr {abs($trial - $target)}]
+    if {$error <= $tolerance} {
+      return
+    }
     if {$best_error eq "" || $error < $best_error} {
       set best_error $error
       set best_master $master
     }
   }
-  $leaf swapMaster $best_master
+  swap_master $leaf $best_master
 }
 
 # The worst slew over the loads of a net, in ps at the slow corner.
@@ -188,6 +206,15 @@ proc net_slew {net} {
   return $worst
 }
 
+proc drives_sinks {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_tree_cell [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Tree buffers whose loads see more slew than the target are sized up, the
 # smallest size that meets it first.
 proc repair_tree_slew {nets sizes slew_target} {
@@ -195,12 +222,13 @@ proc repair_tree_slew {nets sizes slew_target} {
   foreach net $nets {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    if {[drives_sinks $net]} continue
     if {[net_slew $net] <= $slew_target} continue
     set start [$driver getMaster]
     set index [lsearch -exact [lmap master $sizes {$master getName}] [$start getName]]
     if {$index < 0} continue
     foreach master [lrange $sizes [expr {$index + 1}] end] {
-      $driver swapMaster $master
+      swap_master $driver $master
       if {[net_slew $net] <= $slew_target} break
     }
     set slew [net_slew $net]
@@ -550,6 +578,97 @@ foreach entry $hung {
 estimate_parasitics -placement
 utl::info FLW 962 "Hung [llength $hung] memory clock pins on their register trees."
 
+# LEAF SIZES BY LOAD
+# The builder hands every buffer one size, which left most leaves several
+# sizes above their load. Each leaf is taken down to the smallest size that
+# keeps its sinks within the leaf slew target (plan, Clock tree).
+proc buffer_sizes {vt} {
+  set sizes {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+    if {$master ne "NULL"} {
+      lappend sizes $master
+    }
+  }
+  return $sizes
+}
+
+proc smallest_size {driver net sizes slew_target} {
+  set start [$driver getMaster]
+  foreach master $sizes {
+    swap_master $driver $master
+    if {[net_slew $net] <= $slew_target} {
+      return [expr {$master ne $start}]
+    }
+    if {[$master getName] eq [$start getName]} break
+  }
+  swap_master $driver $start
+  return 0
+}
+
+set sizes [buffer_sizes [regsub {.*_ASAP7_75t_} $tree_buffer {}]]
+set levels {}
+dict for {name net} $branches {
+  lappend levels {*}[tree_nets $net]
+}
+set shrunk 0
+foreach net [lreverse $levels] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {^(clkbuf|clk_leaf|clk_memory)} [$driver getName]]} continue
+  if {[drives_sinks $net]} {
+    incr shrunk [smallest_size $driver $net $sizes $leaf_slew_target]
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 974 "Sized $shrunk leaf buffers down to their load."
+
+# INNER SIZES
+# The builder's inner buffers now drive smaller leaves. Each is taken down
+# to the smallest size that keeps the latest sink below it within the
+# tolerance of that sink's arrival with the builder's sizes, so that no
+# branch gets later and the latency target stays where the leaves left it.
+proc latest_below {net} {
+  set latest ""
+  foreach entry [sinks_below $net] {
+    set time [arrival [lindex $entry 0]]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+set inner {}
+foreach net [lreverse $levels] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {^clkbuf} [$driver getName]] || [drives_sinks $net]} continue
+  set before [latest_below $net]
+  if {$before ne ""} {
+    lappend inner $driver $net $before
+  }
+}
+set thinned 0
+foreach {driver net before} $inner {
+  set start [$driver getMaster]
+  set kept 0
+  foreach master $sizes {
+    if {[$master getName] eq [$start getName]} break
+    swap_master $driver $master
+    set after [latest_below $net]
+    if {$after ne "" && $after <= $before + $inner_tolerance && [net_slew $net] <= $slew_target} {
+      set kept 1
+      break
+    }
+  }
+  if {$kept} {
+    incr thinned
+  } else {
+    swap_master $driver $start
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 975 "Sized $thinned inner tree buffers down within $inner_tolerance ps of their arrival."
+
 # BRANCH DELAYS
 # Every branch is brought to the mean latency of the latest one. An early
 # branch gets delay buffers just ahead of its first loads, so that its
@@ -593,17 +712,10 @@ utl::info FLW 964 [format "Latency target %.1f ps, %d delay buffers at the branc
 set leaf_target [expr {$target + $::env(CLOCK_LEAF_TARGET_MARGIN)}]
 
 # LEAF TRIM
-# Each leaf buffer is sized so that its sinks' mean latency falls within the
-# tolerance of the target, with no size whose slew at the sinks is over the
-# slew target. A leaf that stays early gets a delay buffer ahead of it.
-set vt [regsub {.*_ASAP7_75t_} $tree_buffer {}]
-set sizes {}
-foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
-  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
-  if {$master ne "NULL"} {
-    lappend sizes $master
-  }
-}
+# Each leaf buffer that misses the target takes the smallest size whose
+# sinks' mean latency falls within the tolerance of it, with no size whose
+# slew at the sinks is over the leaf slew target. A leaf that stays early
+# gets a delay cell ahead of it.
 set leaves {}
 set nets [tree_nets $trunk]
 dict for {name net} $branches {
@@ -620,9 +732,9 @@ for {set round 0} {$round < 3} {incr round} {
   foreach leaf $leaves {
     set value [leaf_mean $leaf]
     if {$value eq ""} continue
-    if {abs($value - $leaf_target) <= $leaf_tolerance && [leaf_slew $leaf] <= $slew_target} continue
+    if {abs($value - $leaf_target) <= $leaf_tolerance && [leaf_slew $leaf] <= $leaf_slew_target} continue
     set start [$leaf getMaster]
-    best_size $leaf $sizes $leaf_target $slew_target
+    best_size $leaf $sizes $leaf_target $leaf_slew_target $leaf_tolerance
     if {[$leaf getMaster] ne $start} {
       incr resized
     }
@@ -663,7 +775,7 @@ estimate_parasitics -placement
 set moved 0
 foreach move $moves {
   lassign $move leaf parent value
-  best_size $leaf $sizes $leaf_target $slew_target
+  best_size $leaf $sizes $leaf_target $leaf_slew_target $leaf_tolerance
   set trial [leaf_mean $leaf]
   set grand [[input_iterm $leaf] getNet]
   if {$trial ne "" && abs($trial - $leaf_target) < abs($value - $leaf_target) && [net_slew $grand] <= $slew_target} {
@@ -676,7 +788,7 @@ foreach move $moves {
 }
 estimate_parasitics -placement
 foreach move $moves {
-  best_size [lindex $move 0] $sizes $leaf_target $slew_target
+  best_size [lindex $move 0] $sizes $leaf_target $leaf_slew_target $leaf_tolerance
 }
 set inner [repair_tree_slew $nets $sizes $slew_target]
 estimate_parasitics -placement
@@ -713,11 +825,19 @@ estimate_parasitics -placement
 # Liberty checks SI whatever SE is, so case analysis on scan_en cannot hold
 # the scan inputs out of the first repair: a hold false path to them does,
 # for that repair only.
+# Hold is repaired with the kit's delay cells, which the platform keeps from
+# every other repair. The repair picks HB4xp67, which gives an input port's
+# path the hold of three or four BUFx2. Its setup margin keeps the slow cell
+# off paths that have little setup slack.
 set scan_inputs [get_pins -hierarchical */SI]
+set hold_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set_false_path -hold -to $scan_inputs
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
