@@ -588,13 +588,23 @@ now build the tree in three tiers from the floorplan:
   latency.
 - Subtrees. The builder makes each gate's tree with leaf clusters of at
   most 30 sinks within 50 um, and the free-running registers' tree on
-  ``clk_core`` alone. Leaf and inner buffers are ``BUFx12`` in SLVT before
-  sizing.
+  ``clk_core`` alone. It gives every leaf and inner buffer one size,
+  ``BUFx12`` in SLVT.
+- Sizes by load. Each leaf is then taken down to the smallest size that
+  keeps its sinks within 45 ps of slew at SS on estimates, and each inner
+  buffer of the builder to the smallest size that keeps the latest sink
+  below it within 2 ps of its arrival before. Release 1.2 left 188 of its
+  274 leaves at ``BUFx12``, 127 of them on under 20 fF, and the leaves
+  carried 0.73 mW of internal power (tree driver figures of freeze7).
 
 Each branch, a gate's tree or the free-running tree, is then brought to
-the latest branch's mean latency by a delay chain at its head. A leaf is
-sized so that its sinks' mean falls within 10 ps of that target, and a
-leaf that sizing leaves early gets one delay cell. Only the chain's last
+the latest branch's mean latency by a delay chain at its head. A leaf that
+misses that target by more than 10 ps takes the smallest size whose
+sinks' mean falls within 10 ps of it, and a leaf that sizing leaves early
+gets one delay cell. Every master swap estimates the cell's nets again at
+once, because a swap drops the placement estimate of the input net and
+made a swapped leaf look faster than it was; with that fixed the trim
+added 61 leaf delay cells on freeze7's placement instead of 124. Only the chain's last
 cell, next to the branch's loads, is a ``BUFx4``. The rest of the chain
 and the leaf delays are ``HB1xp67`` delay cells, which give 9 to 11 ps a
 cell at SS on estimates, against 13 to 16 ps for a ``BUFx4``, for a quarter
@@ -661,9 +671,17 @@ targets:
    * - leaf latency
      - within 10 ps of the latest branch's mean
      - on estimates, for a routed skew under 70 ps at SS
-   * - clock net slew
+   * - clock net slew, trunk and inner nets
      - 35 ps at SS on estimates
      - routed clock nets come out up to 30 ps slower than estimated
+   * - clock net slew, leaf nets
+     - 45 ps at SS on estimates
+     - a leaf net's routed slew at TT came out at 0.82 of its estimate at
+       SS on average and 1.25 times at most on freeze7, so 45 ps keeps
+       the 60 ps limit at TT
+   * - inner buffer sizing
+     - 2 ps on the latest sink below
+     - smaller inner buffers must not move the latency target
    * - setup repair margin
      - 45 ps
      - setup fell 14 ps from the tree to global route and 16 ps more to the
@@ -725,7 +743,7 @@ derated skew and hold time, so re-stitching alone leaves the same-leaf
 links near 25 ps and does not remove the buffers.
 
 Scan inputs therefore get a hold margin of their own, 12 ps against the
-functional paths' 25 ps. The tree stage and global route repair the
+functional paths' 15 ps (25 ps up to release 1.2, see Hold margin). The tree stage and global route repair the
 functional paths first, with a hold false path to every SI pin that
 serves that repair alone, and then the scan inputs at 12 ps. The margin
 rests on freeze6, whose shift links were repaired to 25 ps on estimates
@@ -736,6 +754,79 @@ stands at +14.4 ps before repair, and the stage adds 21 shift hold
 buffers against freeze6's 3,894 and 402 that served both modes. The routed
 frozen design of release 1.2 (freeze7) carries 34 shift hold buffers and 2
 shared ones, and its hold at sign-off is +6.9 ps at FF in both modes.
+
+Hold margin
+-----------
+
+Functional hold is repaired twice, at the tree stage on placement
+estimates and at global route on the router's estimates, and not again on
+the routed layout. The margin of the last repair must therefore cover the
+fall of an endpoint's hold slack from global route to the extracted
+layout. ``make hold-figures`` times every functional endpoint whose hold
+slack at FF is under 30 ps at any stage, on the three databases of a run.
+On freeze7 these were 596 of 6,369 endpoints (fall in ps, stage slack less
+final slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Endpoints
+     - Mean
+     - 99th percentile
+     - Largest
+   * - tree stage, paths unchanged since
+     - 536
+     - -3.0
+     - 7.2
+     - 21.4
+   * - global route
+     - 596
+     - -0.3
+     - 6.2
+     - 10.3
+   * - global route, same leaf driver
+     - 189
+     - 1.3
+     - 3.9
+     - 3.9
+   * - global route, same gate clone
+     - 47
+     - 1.7
+     - 4.6
+     - 4.6
+   * - global route, root and trunk only
+     - 300
+     - -1.9
+     - 6.8
+     - 10.3
+
+The largest falls are on paths that share only the root and trunk and end
+at a memory's address or data pins, whose timing is an estimate. We repair
+functional hold at 15 ps at both stages: the largest fall from global
+route, 10.3 ps, and about 5 ps for the spread between runs, since the
+figures rest on one run. The tree stage takes the same margin, because a
+smaller one only leaves more work for global route, and its own larger
+falls (21.4 ps at most) are covered by global route's repair.
+
+The functional hold buffers of freeze7 (1,214 and 2 shared, against the
+1,100 of freeze6) split by the common point of their worst path: 725 on
+paths that share only the root and trunk, 299 on 81 input port paths, 144
+within a gate clone, 42 within a leaf and 6 others. The input port paths
+fail at 0 ps whatever the margin, because their minimum input delay is 0
+against the clock's mean arrival, and each took three or four ``BUFx2``.
+Both repairs now use the kit's delay cells (``HB1xp67`` to ``HB4xp67`` in
+RVT), which the platform bars from every repair and which the hold repairs
+allow for themselves alone. The repair picks ``HB4xp67``, 103 ps at SS, so
+it runs with the 45 ps setup margin, which keeps the cell off any path
+with less setup slack than that.
+
+The kit-update ECO repairs hold at 10 ps against placement estimates of
+the routed layout. On kit7 it added 260 hold buffers: 208 of them served
+endpoints that those estimates read under 10 ps while the extracted
+layout of freeze7 gave them 21.6 ps at least, mostly memory data inputs
+behind the root and trunk. The 12% more capacitance accounted for 4, the
+flip-flop swap for 34 (``make hold-figures`` on kit7).
 
 Outline
 -------
