@@ -448,3 +448,64 @@ kit7 (the run records give their figures).
        placement.
      - ECO log figures after each repair; sign-off ``slack`` on kit7
 
+
+Release 1.3
+-----------
+
+Findings from reading release 1.2's runs and records. The fixes went into
+the tree stage and the hold repairs, were judged on freeze7's placement
+(runs t15 to t35, run record, Release 1.3 trials) and then built in full
+in run freeze8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Clock network power is 2.39 mW on freeze7 against 2.0 mW after two
+       attempts. The 274 leaf drivers, about 18.5 sinks each, are
+       ``BUFx10`` to ``BUFx16f`` in SLVT and carry 0.73 mW of internal
+       power.
+     - serious
+     - The builder gives every buffer ``BUFx12``, and 188 leaves kept it,
+       127 of them on under 20 fF. Leaves are now sized down to a 45 ps
+       leaf slew target, inner buffers down while the latest sink below
+       them moves 2 ps at most, and the trim takes the smallest size in
+       its tolerance. Each master swap estimates the cell's nets again,
+       since a swap dropped its input net's wire. LVT leaves and larger
+       clusters were tried and not kept (plan, Clock tree).
+     - tree driver figures and clock figures of t34 and freeze8; own power
+       ratio script on freeze8
+   * - J2
+     - Functional hold buffers are 1,214 and 2 shared on freeze7 against
+       1,100, and hold at sign-off fell to +6.9 ps. The 25 ps functional
+       margin rests on an early run whose tree had twice as many cells.
+     - serious
+     - On freeze7 functional hold fell at most 10.3 ps from global route
+       to the extracted layout, and 299 buffers served 81 input port paths
+       that fail at 0 ps. The margin is now 15 ps (plan, Hold margin), and
+       the hold repairs use the kit's ``HB`` delay cells under the 45 ps
+       setup margin. kit7's 260 added hold buffers came mostly from the
+       ECO's placement estimates of the routed layout (208), the
+       capacitance accounting for 4.
+     - hold figures of freeze7, kit7 and freeze8; clock figures, hold
+       buffers by path; sign-off ``slack``
+   * - J3
+     - The README lists the functional hold buffer miss, which has no
+       pending row.
+     - minor
+     - Every miss that the README lists stands in ``signoff/pending`` with
+       its figure and run, under a key of our own.
+     - reading the README against ``signoff/pending``
+   * - J4
+     - F2 and F3 stay open, and a change to the trunk would move them.
+     - watch
+     - The release 1.3 changes leave the root, spine and taps as they
+       were. The tree stage of t34 warns of the root and the first spine
+       repeater at 48.8 and 46.6 ps, as on freeze7.
+     - ``FLW-0972`` in the tree stage's log of every run

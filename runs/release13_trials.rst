@@ -308,8 +308,8 @@ F2 is unchanged, since the trunk is: the root and the first spine repeater give
 48.8 and 46.6 ps at SS on estimates (``FLW-0972``). The full run is in the
 Release 1.3 clean-checkout sign-off record.
 
-Not run: t20 (t19 with LVT leaves) was stopped for its 55.1 ps skew before
-its power was taken, and t30 to t33 were stopped once the swap estimate was
+Not measured: the power of t20 (t19 with LVT leaves), left out for its
+55.1 ps skew. Runs t30 to t33 were stopped once the swap estimate was
 found. Trials t21 and t24 are t16 and t23 with the delay cells and stopped
 at the tree stage; t24's global route stopped on a variable that the trial
 did not pass.
