@@ -712,7 +712,7 @@ set hold_buffers {}
 foreach inst [$block getInsts] {
   if {[dict exists $parent [$inst getName]]} continue
   if {![regexp {^([a-z]+(?:_[a-z]+)*?)_?[0-9]+$} [$inst getName] -> prefix] || $prefix ne "hold"} continue
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     fail "hold buffer [$inst getName] is a [[$inst getMaster] getName]"
   }
   lappend hold_buffers $inst

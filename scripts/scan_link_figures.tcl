@@ -28,11 +28,11 @@ if {![dict size $sink_driver]} {
 set class_order [clock_class_order]
 
 # HOLD BUFFERS
-# Repair names its hold buffers hold followed by a number. Each is followed
-# through further buffers to the pins it feeds: an SI pin of an SDFH flop
+# Repair names its hold buffers hold followed by a number, buffers or delay
+# cells. Each is followed through further buffers to the pins it feeds: an SI pin of an SDFH flop
 # makes it a shift buffer, any other pin a functional one.
 proc is_hold_buffer {inst} {
-  return [expr {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+  return [expr {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
 set hold_buffers {}
@@ -66,7 +66,7 @@ proc buffers_behind {iterm} {
       return [list NULL $holds $others]
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       return [list $driver $holds $others]
     }
     if {[is_hold_buffer $inst]} {
@@ -138,7 +138,7 @@ if {$mode eq "func"} {
     foreach iterm [[output_net $inst] getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} continue
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} continue
       if {[[$iterm getMTerm] getName] eq "SI"} continue
       set pin [get_full_name [sta_pin $iterm]]
       if {![dict exists $pin_holds $pin]} {
@@ -186,7 +186,7 @@ if {$mode eq "shift"} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[regexp {^(BUF|HB)} $master]} {
         lappend queue [output_net $inst]
       } elseif {[is_gate_master $master]} {
         incr gate_enables

@@ -384,7 +384,7 @@ proc end_pins {inst} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
         lappend queue $load
       } else {
         lappend found [list [[$load getMaster] getName] [[$iterm getMTerm] getName]]
