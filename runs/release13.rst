@@ -71,6 +71,11 @@ On the workload run at TT (power ratio script's report, Clock group):
      - 2.393
      - 1.815
 
+``make tree-driver-figures STAGE=final`` on the extracted layout (TT, uW)::
+
+    leaf drivers         all                     274       18.6        0.0      15.50    359.928    906.788
+    other builder cells  all                      74        0.0        4.3       8.06    103.061    132.009
+
 The 2.0 mW target is met on the frozen design. The leaf drivers' internal
 power fell from 0.73 to 0.36 mW and the inner buffers' from 0.25 to
 0.10 mW. The 0.64 mW of clock pin switching and the 0.27 mW of leaf wire

@@ -19,11 +19,12 @@ along the north edge and lane 1's along the south edge, with their pin
 channels between the pairs. The pool file fills the centre band, each
 lane's pipeline sits at the west end of its half, and the scan engines and
 replay logs fill the east. The yellow marks are the 54 groups of spare
-cells. The clock tree of the frozen design is in
-`runs/freeze7_clock_tree.png`: the seven unit clock gates are cloned into
-27 by region and fed from a spine and a tap for each region. Its scan
-chains, stitched leaf by leaf along the tree, are in
-`runs/freeze7_scan_chains.png`.
+cells. The clock tree of release 1.3's frozen design is in
+`runs/freeze8_clock_tree.png`: the seven unit clock gates are cloned into
+27 by region and fed from a spine and a tap for each region, and each
+leaf and inner buffer is sized to its load. Its units and scan chains,
+stitched leaf by leaf along the tree, are in `runs/freeze8_units.png` and
+`runs/freeze8_scan_chains.png`.
 
 ## Status: release 1.2, not signed off; release 1.3 half built
 
