@@ -212,8 +212,13 @@ frozen design's sign-off then ran alone. The release 1.3 clean-checkout
 sign-off is therefore still to be run; the stage times are kept in
 ``stage_times.txt`` of the run's work folder.
 
-Not run on freeze8: the banned-cell check (a check of the ECO), the
-floorplan check's failing case and the other failing cases of ``make
-signoff``, whose recipe was still running when this record was written,
-and the run's own figure step, which would have stopped at the hold
-figures as the README says.
+The run's own scripts after the sign-off: the failing case of the scan
+link figures failed (``scan_link_figures_bad: the figures did not stop on
+a flop that is not in the database``), because the release commit's
+script stopped first on a scan link through an ``HB4xp67`` hold cell
+(``... /SI is not driven from ... /QN``). With commit ``786b00b`` the scan
+link figures run on freeze8 (4,803 links within a leaf, none under 0 ps)
+and the failing case passes. The run's figure step had not started when
+this record was written; the release commit's hold figures stop on
+freeze8's first ``HB4xp67`` hold buffer. Not run on freeze8: the
+banned-cell check, which judges the ECO.

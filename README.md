@@ -161,11 +161,14 @@ Open (each miss stands in `signoff/pending` with its figure):
   own placement estimates (plan, Hold margin).
 - The clean-checkout `make signoff` of release 1.3: its frozen half built
   and signed off OPEN with mutants alone open, its ECO half was stopped
-  unfinished. `make hold-figures` of the release commit, run on freeze8 by
-  hand, stopped at its first hold buffer, an `HB4xp67`, because it took
-  only `BUF` cells for hold buffers, so the run's figure step would have
-  failed too. The scripts now take the delay cells (commit `786b00b`),
-  and freeze8's hold figures were made with them.
+  unfinished. Two of our scripts of the release commit failed on freeze8,
+  because they took only `BUF` cells for hold buffers and freeze8's are
+  `HB4xp67`: `make hold-figures`, run by hand, stopped at its first hold
+  buffer, and the run's failing case of the scan link figures stopped on
+  a link through a delay cell before the damage it looks for. The
+  scripts now take the delay cells (commit `786b00b`), and with them the
+  hold figures, the scan link figures and that failing case pass on
+  freeze8.
 
 Watch items, not misses:
 
