@@ -240,6 +240,50 @@ The access is made in the core domain. A complete transfer takes about 7
 two to synchronise the acknowledge back. Accesses take effect in the order
 of their transfers.
 
+Access timing
+  Let edge c be the ``clk_cfg`` edge at which ``cfg_req`` is first sampled
+  1, and edge k the first ``clk_core`` edge after ``clk_cfg`` edge c + 1.
+  The access then takes effect at fixed ``clk_core`` edges after edge k.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Access
+       - Effect
+     * - Read of ``LIMIT``, ``USED``, ``RESERVED`` or ``FREE``
+       - returns the value held after edge k + 2, which includes every
+         change made at edge k + 2 or earlier and none made later
+     * - Read of any other register
+       - returns the value held after edge k + 3
+     * - Write of ``STAGING``, ``TIMEOUT`` or ``ERRORS``
+       - the register is loaded at edge k + 3, and a ``STAGING`` write is
+         refused when the phase held after edge k + 2 is not idle
+     * - Write of ``LIMIT``
+       - the limit is loaded at edge k + 4 and the free space at edge k + 5
+     * - Write of ``CONTROL`` (start or abort)
+       - the phase changes at edge k + 4
+
+  Edge k comes more than one ``clk_cfg`` period and at most one
+  ``clk_cfg`` period plus one ``clk_core`` period after edge c. With
+  ``clk_cfg`` at 10 ns and ``clk_core`` at 1.176 ns it is the 9th
+  ``clk_core`` edge after edge c when the first ``clk_core`` edge after
+  edge c comes more than 0.592 ns after it, and the 10th otherwise. In a
+  simulation without delays this is exact. In silicon the clocks are
+  asynchronous, and a request that changes within the setup window of a
+  ``clk_core`` edge can be resolved one edge later, which moves every edge
+  of the table one cycle later. Counted in ``clk_core`` edges after edge c,
+  a read of ``LIMIT``, ``USED``, ``RESERVED`` or ``FREE`` therefore returns
+  the value after the 11th or 12th edge in simulation (13th in silicon at
+  the latest), a read of any other register the value after the 12th or
+  13th edge (14th), and a ``CONTROL`` write changes the phase at the 13th
+  or 14th edge (15th). At another ``clk_cfg`` frequency the edges after
+  edge k are the same, and only the position of edge k moves.
+
+  The table holds when edge c is at least the fourth ``clk_cfg`` edge after
+  both reset pins are high. A request that is raised earlier, or held
+  through a reset, takes effect later, at an edge that the table does not
+  fix.
+
 Registers
 ---------
 
@@ -330,11 +374,10 @@ Register rules
   - ``STAGING`` is refused while the sequencer is not idle, or when the
     written pool ID is ``POOLS`` or more. A refused write changes nothing
     and sets ``ERRORS`` bit 2.
-  - ``LIMIT`` of either set may be written at any time. The new limit
-    reaches the free space two core cycles after the write.
-  - ``USED``, ``RESERVED`` and ``FREE`` read the totals as they stand in
-    the core cycle of the access. Read them when no events run for an exact
-    value.
+  - ``LIMIT`` of either set may be written at any time. The edges at which
+    the limit and the free space change are given under Register port.
+  - ``USED``, ``RESERVED`` and ``FREE`` return the totals at the edge given
+    under Register port. Read them when no events run for an exact value.
   - ``CONTROL`` start is ignored unless the phase is idle; abort is ignored
     unless the phase is copy or replay. Both bits written together abort.
   - ``TIMEOUT`` takes effect at the next start. A value of 0 aborts a
@@ -378,24 +421,194 @@ Abort
   is left as it is, and the drain phase follows. ``mig_abort`` rises.
   When causes meet in one cycle, the result is overflow before timeout
   before software abort. A migration that ends by timeout reads
-  ``MIG_CYCLES`` equal to ``TIMEOUT``.
+  ``MIG_CYCLES`` equal to ``TIMEOUT``, or 1 when ``TIMEOUT`` is 0.
 
 Log entries
   Only changes of occupancy are logged, so a refund to an empty queue takes
   no log entry and does not count in ``LOG_HIGH``.
 
+Migration edges
+  In the rest of this section edges are counted from edge S, the
+  ``clk_core`` edge at which the phase becomes 2. For a ``CONTROL`` start,
+  edge S is edge k + 4 of its transfer (see Register port). The shadow
+  totals are cleared at edge S + 1. ``MIG_CYCLES`` is the number of the
+  swap or abort edge counted from edge S, up to its saturation.
+
+Record placement
+  Each lane keeps its 256 records in two banks (0 and 1) of 128 rows. The
+  record of local queue ``q = {port[4:0], class[2:0]}`` (``evL_queue``, with
+  the global port ``32 L + port``) is in row ``q[7:1]``, which is
+  ``{port[4:0], class[2:1]}``, of bank ``q[0] ^ q[3]``, which is
+  ``class[0] ^ port[0]``. Row r of bank b therefore holds local queue
+  ``2 r + (b ^ r[2])``, of class ``{r[1:0], b ^ r[2]}`` and local port
+  ``r[6:2]``. Classes 2j and 2j + 1 of a port share a row, one in each bank,
+  with the even class in bank 0 for an even port and in bank 1 for an odd
+  port.
+
 Copy order
-  The order in which the copy visits the queues is free. Which changes are
-  logged, and so ``LOG_HIGH`` and ``MIG_CYCLES`` under traffic, depend on
-  it. Only the state at the swap and the bounds below are specified.
+  Each lane copies its own 256 records, at most one at each edge, and the
+  two lanes do not affect each other. Each bank has a cursor, a count of
+  copied rows and up to two candidate rows, which are chosen one edge
+  ahead. Each lane also has a prefer flag that names one of its banks. At
+  edge S + 1 no row is copied, both cursors are at row 0, neither bank has
+  a candidate and the prefer flag names bank 0. At every edge e from S + 2
+  on, while the phase is 2, a lane takes these steps. Every step reads the
+  state left by edge e - 1, so the cursor, candidates, copied rows and
+  prefer flag that a step names are those held before edge e.
+
+  1. Traffic. Every event that the lane took at edge e - 1 (charge or
+     refund, admitted or not) uses the read port of its record's bank at
+     edge e, and that bank is busy. Nothing else makes a bank busy. The
+     queue of the event that the lane took at edge e - 4, if any, is held
+     off, unless that event was taken while the phase was 1.
+  2. Read. A bank is ready when it is not busy and has a candidate other
+     than the held-off queue. It is read at its first candidate, or at its
+     second when the first is the held-off queue. When both banks are ready,
+     the bank with fewer copied rows is read, or on a tie the bank that the
+     prefer flag names. Whenever both banks are ready, with a tie or not,
+     the prefer flag then names the bank not read. When one bank is ready,
+     it is read, and the prefer flag is unchanged. The row r read counts as
+     copied from edge e on, and the cursor of its bank becomes row r + 1
+     (row 0 after row 127) for edge e + 1.
+  3. Search. Each bank chooses its candidates for edge e + 1. They are the
+     first two rows, in the order c, c + 1, ..., 127, 0, ..., c - 1, where
+     c is the cursor held before edge e, that were not copied before edge
+     e, leaving out the row of the held-off queue when it is in this bank
+     and, when the bank is not busy at edge e, its present candidates.
+     When fewer rows qualify, the bank has fewer candidates.
+  4. Shadow. The record read at edge e is written into the shadow set under
+     the staging profile of its class, and its new split is added to the
+     shadow totals at edge e + 2. When an abort makes the phase 4 at edge e,
+     the record read at edge e is neither written nor added.
+
+  So the first candidates are chosen at edge S + 2 and the first record is
+  read at edge S + 3. The phase becomes 3 at edge L + 3, where L is the edge
+  of the last read of the lane that finishes later, unless the migration
+  is aborted at that edge or earlier. No record is read after the edge at
+  which an abort or a core reset ends the copy.
+
+Copy without events
+  When neither lane takes an event from edge S - 2 on, both lanes read the
+  same rows at the same edges, one record each at every edge from S + 3 to
+  S + 258. Bank 0 is read at edges S + 3, S + 5, ..., S + 253, S + 256 and
+  S + 258, and bank 1 at edges S + 4, S + 6, ..., S + 254, S + 255 and
+  S + 257. After edge x, for x from S + 5 to S + 260, the shadow totals hold
+  the new splits of the x - S - 4 records of each lane read up to edge
+  x - 2. The table gives the first edges, with the candidates chosen at each
+  edge for the next one and local queue numbers, which are the same in both
+  lanes.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Edge
+       - Candidates, bank 0
+       - Candidates, bank 1
+       - Record read
+       - Shadow totals after the edge
+     * - S
+       - 
+       - 
+       - 
+       - unchanged
+     * - S + 1
+       - none
+       - none
+       - 
+       - cleared
+     * - S + 2
+       - 0, 1
+       - 0, 1
+       - 
+       - 0
+     * - S + 3
+       - 2, 3
+       - 2, 3
+       - bank 0, row 0, queue 0
+       - 0
+     * - S + 4
+       - 1, 4
+       - 0, 1
+       - bank 1, row 2, queue 5
+       - 0
+     * - S + 5
+       - 2, 3
+       - 3, 4
+       - bank 0, row 1, queue 2
+       - plus the splits of queue 0 of each lane
+     * - S + 6
+       - 4, 5
+       - 5, 6
+       - bank 1, row 3, queue 7
+       - plus the splits of queue 5
+     * - S + 7
+       - 2, 3
+       - 4, 7
+       - bank 0, row 4, queue 9
+       - plus the splits of queue 2
+     * - S + 8
+       - 5, 6
+       - 5, 6
+       - bank 1, row 4, queue 8
+       - plus the splits of queue 7
+     * - S + 9
+       - 7, 8
+       - 7, 8
+       - bank 0, row 5, queue 11
+       - plus the splits of queue 9
+     * - S + 10
+       - 6, 9
+       - 5, 6
+       - bank 1, row 7, queue 14
+       - plus the splits of queue 8
+
+  In its first pass bank 0 reads rows 0 and 1 and then, in increasing
+  order, the rows from 4 to 126 whose remainder modulo 5 is 4, 0 or 1, the
+  last at edge S + 155. Bank 1 reads the rows from 2 to 127 whose remainder
+  modulo 5 is 2, 3 or 4, the last at edge S + 154. The remaining rows follow
+  in the order below, which follows from the steps above.
+
+  - Bank 0, from edge S + 157: 3, 7, 8, 17, 18, 22, 28, 32, 33, 42, 43, 47,
+    53, 57, 58, 67, 68, 72, 78, 82, 83, 92, 93, 97, 103, 107, 108, 117, 118,
+    122, 2, 12, 13, 37, 38, 48, 63, 73, 77, 98, 102, 112, 127, 23, 27, 87,
+    88, 113, 62, 123, 52.
+  - Bank 1, from edge S + 156: 0, 1, 10, 11, 15, 21, 25, 26, 35, 36, 40, 46,
+    50, 51, 60, 61, 65, 71, 75, 76, 85, 86, 90, 96, 100, 101, 110, 111, 115,
+    121, 125, 126, 16, 20, 30, 45, 55, 56, 80, 81, 91, 106, 116, 120, 31,
+    41, 66, 105, 5, 6, 70, 95.
+
+  The last record (bank 0, row 52, queue 105) is read at edge S + 258 and
+  its split is added at edge S + 260. The phase becomes 3 at edge S + 261,
+  and the swap is made at edge S + 262.
+
+Copy under traffic
+  Under traffic the steps above still give the order exactly, edge by edge,
+  but it depends on the bank and queue of every event of the lane from edge
+  S - 2 on, so it has no closed form. A testbench predicts it by running the
+  steps beside its own events. For any traffic the following holds.
+
+  - The queue of an event taken at edge t is never read at edge t + 1, nor
+    at edge t + 4 or t + 5 unless the event was taken while the phase was
+    1.
+  - The change made by an event taken at edge t is logged, and added to
+    the shadow totals, exactly when the phase held after edge t + 3 is 2
+    and its queue was read at edge t + 3 or earlier. A record read at edge
+    t + 6 or later already holds the change. When the phase held after edge
+    t + 3 is 3, the change is written straight into the shadow record and
+    its totals. After an abort the shadow set takes no further change.
+  - A lane reads nothing at an edge at which neither bank is ready, even
+    when rows are left, for example when one bank is busy and the other has
+    no candidate.
 
 Expected length
-  With no events on either lane the copy reads one record a cycle, and a
-  migration takes at most 272 core cycles from its start to the swap
-  (``MIG_CYCLES``). Under full uniform load on both lanes a migration takes
-  about 500 core cycles and logs about 140 deltas per lane. One queue that takes an event
-  in every cycle keeps one bank busy and starves the copy of the other
-  queues in that bank, so such a migration ends by timeout.
+  When neither lane takes an event from edge S - 2 on and ``TIMEOUT`` is
+  263 or more, a migration takes exactly 262 core cycles from edge S to the
+  swap (``MIG_CYCLES`` reads 262). With ``TIMEOUT`` at 262 or less it ends
+  by timeout. Under full uniform load on both lanes a migration takes about
+  300 to 400 core cycles and logs about 140 to 170 deltas per lane. One
+  queue that takes an event in every cycle keeps one bank busy and starves
+  the copy of the other queues in that bank, so such a migration ends by
+  timeout.
 
 Initialisation walk
   After a core reset the phase is 1 for 128 core cycles while every active
