@@ -408,7 +408,7 @@ A migration has no effect on the events' verdicts or on the latency, and two
 events a cycle are taken throughout. A charge that is taken before the swap
 is judged by the old set, and one taken after it by the new set; the edge at
 which the set changes is the swap edge, which software learns only through
-``STATUS``.
+``STATUS``. A charge taken at the swap edge itself is judged by the old set.
 
 At the swap both sets are exact: each shadow total equals the sum over its
 queues of the new split of their occupancy, and each occupancy is the same
@@ -484,8 +484,9 @@ Copy order
   So the first candidates are chosen at edge S + 2 and the first record is
   read at edge S + 3. The phase becomes 3 at edge L + 3, where L is the edge
   of the last read of the lane that finishes later, unless the migration
-  is aborted at that edge or earlier. No record is read after the edge at
-  which an abort or a core reset ends the copy.
+  is aborted at that edge or earlier. The swap is made at edge L + 4 at the
+  earliest, and exactly then when no change was logged. No record is read
+  after the edge at which an abort or a core reset ends the copy.
 
 Copy without events
   When neither lane takes an event from edge S - 2 on, both lanes read the

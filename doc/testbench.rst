@@ -89,6 +89,15 @@ design's verdicts choose the edge inside it.
        ack
      - charges whose verdict differs between the two limits
 
+The bench finds edge k of each transfer from the times of the clock edges.
+Edge c is the ``clk_cfg`` edge that first samples ``cfg_req`` at 1, and edge
+k is the first ``clk_core`` edge that comes later than ``clk_cfg`` edge
+c + 1, compared in picoseconds. The start of a migration (edge S) is then
+edge k + 4 of its ``CONTROL`` transfer, and a read of ``USED`` or
+``RESERVED`` returns the value after edge k + 2 of its own transfer. Both
+are exact, as the interface gives them for a simulation without delays, so
+they are not open edges.
+
 For a charge inside a window, the model computes the verdict under each
 outcome. When they agree nothing is learnt. When they differ, the design's
 verdict picks the outcome and the window closes from that side. A later
@@ -108,6 +117,43 @@ events of the drain also reach the old set, so any edge from the swap to
 the end of the drain is accepted. After an abort the shadow set is left as
 it is and is not compared. Before the first migration after a core reset,
 set B reads 0.
+
+Copy order
+  The model runs each lane's copy edge by edge as the interface's Copy order
+  states, beside the bench's own events. Each bank keeps its cursor, its
+  count of copied rows and up to two candidates, and each lane keeps its
+  prefer flag. At every edge from S + 2 the events give the busy bank and the
+  held-off queue, one bank is read or none, and the candidates for the next
+  edge are searched from the cursor that the edge before left. The model
+  records the edge at which every record is read. Without events it gives
+  the interface's table and row lists exactly, the last read at S + 258 and
+  the swap at S + 262.
+
+  From the read edges the model knows which records each lane has copied
+  after every edge, so a shadow total after edge x is the new split of every
+  record read up to edge x - 2. It also knows which changes are logged: a
+  change taken at edge t before L is logged when its queue was read at
+  t + 3 or earlier. When a lane takes a single change, ``LOG_HIGH`` of that
+  lane is therefore exactly 0 or 1.
+
+  The copy runs from edge S = k + 4 of the start's transfer with the
+  interface's event timing and nothing else: an event taken at edge t makes
+  its bank busy at t + 1, holds its queue off at t + 4, and is logged when
+  its queue is read at t + 3 or earlier. In the twelve runs the model
+  places the start of 85 migrations, and each of them is held to this one
+  timing.
+
+  At the end of every migration whose start the model placed, ``LOG_HIGH``
+  of each lane may not exceed the lane's logged changes, and after a swap
+  it must be at least 1 when a change was logged. A log overflow needs more
+  than 256 logged changes, and a swap comes no earlier than L + 4. With
+  nothing logged the replay has no work, and the swap must come at L + 4
+  exactly, as it does without events. Where the verdicts pin the swap, the
+  first charge judged by the new set must be the one taken at the edge
+  after S plus ``MIG_CYCLES``, because a charge taken at the swap edge
+  itself sees the set held before that edge. A start aimed at the drain in
+  ``registers`` is placed only after the fact, so its migration is not held
+  to the copy order.
 
 Resets
 ------
@@ -163,8 +209,10 @@ Checks in every run
   occupancy changes at or before the abort edge (the start plus
   ``MIG_CYCLES``), since the overflowing append finds 256 deltas pending.
 - A migration in which neither lane takes an event, from the start request
-  to its end, swaps with ``MIG_CYCLES`` at most 272, the length that the
+  to its end, swaps with ``MIG_CYCLES`` exactly 262, the length that the
   interface gives for a migration without events.
+- ``LOG_HIGH`` and ``MIG_CYCLES`` against the copy order (see Reference
+  model, Copy order).
 - Pool totals after every migration. The bench stops the lanes, reads
   ``USED`` and ``RESERVED`` of both sets, compares them with the model,
   compares the model's running totals with its sums over records, and
@@ -216,11 +264,15 @@ Runs
        each lane charging the row just ahead of the copy in one bank
        (see Traffic shapes); one held in copy for 1,200 cycles by a hot
        queue on lane 0 while lane 1 charges a random queue in every third
-       cycle, about 400 changes, so that lane 1's log wraps
+       cycle, about 400 changes, so that lane 1's log wraps; then every
+       queue filled again and twelve migrations, eleven of them with events
+       at chosen edges of the copy (see Copy order under traffic)
      - both sets after each swap, then every queue refunded to zero and
        the totals and ``ERRORS`` compared again; at least one delta logged;
        the held migration may swap or overflow, since the interface does
-       not fix the replay's pace
+       not fix the replay's pace; ``LOG_HIGH`` exactly 0 or 1 after a
+       single change, ``MIG_CYCLES`` with the last record held off, and
+       shadow totals after a burst
      - R2, R3, R11, C2
    * - ``swap``
      - two swaps under full load (B to A, then A to B), using pools that
@@ -267,14 +319,19 @@ Runs
        its own occupancy and migrated without events twice, the first time
        with every class in pool 1 at minimum 1 and the shadow's ``RESERVED``
        of pool 1 read during the copy; seven starts aimed
-       at the drain after two rounds that measure; every ``LIMIT`` written with each bit at 1 and then 0
+       at the drain after two rounds that measure; every ``LIMIT`` written with each bit at 1 and then 0;
+       every queue filled again and migrated without events twice with
+       shadow totals read at known edges (see Shadow totals at known
+       edges); ``TIMEOUT`` 261 and 263 without events
      - reset values, RW1C, ``LOG_HIGH`` 0 when no queue changes, at least
        128 cycles for a migration without traffic, a timeout at 127 with
        ``MIG_CYCLES`` 127 and a swap at 273, ``TIMEOUT`` taken at the
        start, result codes; the count of copied records in bounds (see
        Shadow totals during a copy); every queue refunded exactly to zero after the
        filled migration; a start taken after a swap no earlier than 7
-       cycles after the swap edge; ``LIMIT`` read back
+       cycles after the swap edge; ``LIMIT`` read back; each shadow total
+       equal to the model's at its edges; a timeout at 261 and a swap at
+       262 with ``TIMEOUT`` 263
      - register map, C7
    * - ``reset_cfg``
      - ``clk_cfg`` reset alone, in traffic: swept over every cycle of a
@@ -484,6 +541,52 @@ Shadow totals during a copy (``registers``)
   limits are raised to 2^19 before the queues are filled, so that every
   charge of the fill is admitted.
 
+Shadow totals at known edges (``registers``)
+  Every queue of both lanes holds 1 to 127 cells, a different count by row,
+  bank and lane, and no event is taken from before the start to the swap.
+  In the first migration every class is staged in a pool of its own with
+  minimums from 20 to 83 cells, so that each occupancy is split between
+  ``RESERVED`` and ``USED``. In the second the classes share pools in pairs
+  with minimum 60. Three reads are made in the first copy and two in the
+  second, each about 85 core cycles long. They return the totals after
+  about S + 83, S + 168 and S + 253 in the first copy, and S + 117 and
+  S + 202 in the second. They cover the first pass, the
+  middle of the copy and the part after each bank's cursor wraps (from
+  S + 156). Each read must equal the model's total after edge k + 2 of its
+  own transfer, for a start at edge k + 4 of the start's transfer, and
+  nothing else. A copy that starts at another row, takes a row
+  out of its place, or puts back rows near the cursor gives other totals at
+  these edges.
+
+Copy order under traffic (``replay``)
+  Every queue holds 1 to 127 cells. Classes 0 to 6 are in pools 1 to 7 with
+  minimums from 15 to 81 cells, and class 7 is in pool 0, which the active
+  set limits to 0 and the new set does not. Before each start the bench
+  runs the copy ahead of time with the model and places its events at edges
+  counted from S = k + 4. After the last read, lane 1 charges class 7 in
+  every cycle for 24 cycles. Those charges are dropped before the swap and
+  admitted after it, so the verdicts pin the swap edge, and with
+  ``MIG_CYCLES`` edge S.
+
+  - Single changes. Each lane charges one queue once. The queue is the
+    record read at S + 9, S + 74, S + 160 or S + 258 without events (or the
+    nearest record that works), and the charge is placed so that the queue
+    is read two or three edges after it (logged) or six or seven (not
+    logged). Eight migrations cover the four records, logged and not.
+    ``LOG_HIGH`` of each lane must be exactly 1 or 0, and ``MIG_CYCLES``
+    exactly L + 4 when nothing is logged.
+  - Last record held off. One lane charges the queue that the copy reads
+    last, with one to three charges that are dropped. They are placed so
+    that the copy ends later than with the same charges to an early queue
+    of that bank, so the hold-off of that one queue sets L. Nothing is
+    logged, and ``MIG_CYCLES`` must be L + 4.
+    There is one migration for each lane.
+  - Burst. Both lanes take a random event in 80% of the cycles from S - 2 to
+    S + 60, then none. Shadow totals of three pools are read after about
+    S + 83, S + 168 and S + 253, when the pools have been quiet for at least
+    12 cycles. Each must equal the model's total after edge k + 2 of its
+    own transfer.
+
 Events cut by a core reset (``reset_core``)
   After a core reset every record of set A holds occupancy 0 in pool 0 with
   minimum 0 and shift 0, and every limit and total is 0. With pool 0
@@ -567,58 +670,58 @@ Surviving mutants
 -----------------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic.
-With this bench it catches 24 of 30 and 19 of 20, the same figures and
-the same survivors as the bench before the runs of this section were
-added. 26 of 30 are needed. Each survivor below was given three tests
-derived from the interface, each of which passes on the design and on the
-mutant. They stay in the bench, since each checks a rule that was not
-checked before.
+With this bench it catches 27 of 30 and 19 of 20 (``make bench`` on the
+bench of release 1.4), against the 26 of 30 and 14 of 20 needed. The four
+survivors below change only the power, or need a core reset shorter than
+the interface allows. Each was given three tests derived from the
+interface, each of which passes on the design and on the mutant. They stay
+in the bench, since each checks a rule that was not checked before.
 
 The sign-off replaces a mutant that a proof shows to change no output, and
-keeps it as a survivor when the proof is undecided. None of the seven was
+keeps it as a survivor when the proof is undecided. None of the four was
 proved equivalent (the mutants check reports "0 others proved
 equivalent"). Each proof runs under a CPU limit of 20 s (``prlimit
---cpu=20`` in the command file beside its log), and the logs of all seven
+--cpu=20`` in the command file beside its log), and the logs of the four
 proofs under the check's ``mutants/proofs`` folder are empty, so every one
 was stopped before it reached a verdict. For mutant 11 the sign-off's
 separate analysis of memory reads that no output uses ended in the first
-frame with a difference, so that mutant was not set aside either. These
-figures come from ``make bench`` on release 1.0's bench.
+frame with a difference, so that mutant was not set aside either.
 
-Copy order (4, 20 and 27)
+Copy order (4, 20 and 27), caught
   Mutant 4 holds the ``ahead`` bit of row 59 of lane 1's odd bank at 0
   (``ab_scan.sv`` line 175), so that row is copied after the cursor wraps.
   Mutant 20 sets bit 4 of lane 1's cursor at the start (the reset value of
   ``cursor``), so the copy of that bank begins at row 16. Mutant 27 holds
   bit 1 of the cursor at 1 in the ``ahead`` compare of lane 0 (line 175),
   which puts back the rows at and just after the cursor until the wrap.
-  Each copies every record once, in another order.
+  Each copies every record once, in another order, and survived three
+  earlier tests while the interface left the order free.
+
+  Since the interface states the order, the shadow totals read at known
+  edges (``registers``, seed 7) catch all three. Each mutant fails its
+  first read after the order departs from the stated one:
 
   .. list-table::
      :header-rows: 1
 
-     * - Attempt
-       - Why it missed
-     * - Exactly 256 changes on lane 1 while a hot queue holds the copy
-         open, and the overflow edge against the 257th change (``starve``)
-       - The count of changes is set by the traffic. The order only decides
-         which of them are logged, and here lane 1's copy is over before its
-         charges begin in the design and in each mutant, so ``LOG_HIGH``
-         reads 88 in all of them.
-     * - ``TIMEOUT`` 127 and 273 around a migration without events
-         (``registers``)
-       - Without events each lane still copies one record a cycle in the
-         mutant's order, so ``MIG_CYCLES`` stays 262 and both outcomes are
-         the same.
-     * - Shadow ``RESERVED`` read during a copy without events
-         (``registers``)
-       - Every record counts alike, so the count at any cycle is the same
-         in every order. A test that weighted the records to see which were
-         copied would fix the order, which the interface leaves open.
+     * - Mutant
+       - First failing line of the mutants check's run
+     * - 4
+       - ``shadow USED of pool 2 reads 2475 after edge S + 168, expected
+         2483``
+     * - 20
+       - ``shadow RESERVED of pool 1 reads 546 after edge S + 83, expected
+         510``
+     * - 27
+       - ``shadow USED of pool 2 reads 2268 after edge S + 168, expected
+         2483``
 
-  The order shows only in ``LOG_HIGH`` and in the length of a migration
-  under traffic, and the interface fixes neither. A test that catches
-  these mutants would have to hold the design to its own order.
+  The earlier attempts stay in the bench: exactly 256 changes on lane 1
+  while a hot queue holds the copy open (``starve``), ``TIMEOUT`` around a
+  migration without events, now at 261 and 263 (``registers``), and the
+  count of copied records read during a copy (``registers``). Each new
+  test was seen to fail on wrong orders made by hand in a scratch copy of
+  the model (Design review, Release 1.4, K2).
 
 Power only (11 and 26)
   Mutant 11 holds the read enable of lane 1's log memory at 1
@@ -700,17 +803,24 @@ Lost resets (14, and 90 in the control draw)
 Limits of the bench
 -------------------
 
-- The scan cursor is not visible. R11 is aimed by charging the first,
-  middle and last rows, and R3 by traffic that the copy itself holds to
-  the charged row. That traffic relies on the copy reading rows in order
-  from a cursor at one row a cycle. A copy that reads in another order
-  still passes, with less of R3 covered.
-- The interface leaves the order of the copy open. The design's own order
-  follows no simple rule that a check could state: without traffic the
-  first pass through each bank reads about three rows in five (rows 0, 1,
-  4, 5, 6, 9 and so on in the even bank), and the rows passed over are
-  read after the cursor wraps. A copy that starts at another row, or puts
-  one row last, therefore passes (see Surviving mutants).
+- The scan cursor is not visible. The model follows the order that the
+  interface states, and the copy is seen through shadow totals,
+  ``LOG_HIGH`` and ``MIG_CYCLES``. The older traffic that aims R3 and R11
+  (Queues ahead of the copy, and the first, middle and last rows) still
+  assumes a copy that reads one row a cycle from a cursor, so it covers
+  less of R3 than the new rounds do.
+- The bench times every access from exact edge times in picoseconds, and
+  places edge k as a simulation without delays does. The case of silicon in
+  which a request that changes within the setup window of a ``clk_core``
+  edge is resolved one edge later, which moves every access one edge later,
+  is not simulated. Note that Verilator truncates ``$realtime`` to whole
+  nanoseconds inside a product, so the bench copies it into a real first.
+- The edge at which a logged change reaches the shadow totals is not
+  stated. Shadow totals are compared only when their pool has had no change
+  for 12 cycles before the read's first edge.
+- Under traffic with changes logged, the interface gives the swap edge
+  only as L + 4 at the earliest, since the replay's pace is not stated, so
+  the bench checks no exact length there.
 - Some changes never reach the ports: a log read that the replay does not
   use, a clock gate held open, and the lost reset of a pipeline register
   whose stray value is cleared by the next stage's reset, or written to a
@@ -726,9 +836,6 @@ Limits of the bench
   only 88 deltas pending, and no traffic can be sure to fill the log to
   exactly 256 and then append one more. The bench requires that 256
   changes never overflow and that an overflow follows at least 257.
-- The interface gives the length of a migration without events only as a
-  bound (272 cycles), not as a fixed figure, so ``TIMEOUT`` is tested at
-  127 and 273 and not one cycle either side of the design's 262.
 - The totals reach about 2^21 cells, not the 29-bit range, which would take
   millions of events.
 - The old set after a swap is accepted at any edge from the swap to the end

@@ -13,6 +13,9 @@ package ab_reference_pkg;
   localparam int TIMEOUT_RESET = 2048;
   localparam int DRAIN_CYCLES = 8;
   localparam int IDLE_MIGRATION_CYCLES = 272;   // start to swap with no events on either lane
+  localparam int IDLE_SWAP_CYCLES = 262;        // the same, exactly
+  localparam int ROWS = 128;
+  localparam int SETTLED_EDGES = 12;            // changes older than this are taken to be in the shadow totals
 
   // WINDOWS, IN CORE EDGES
   localparam int SETTLE_EDGES = 3;         // the core may still be in reset this long after the release edge
@@ -124,6 +127,132 @@ package ab_reference_pkg;
     endfunction
   endclass
 
+  // COPY ORDER
+  // One lane's copy, stepped at every edge from S + 2 on. Each bank keeps a
+  // cursor, a count of copied rows and up to two candidates chosen one edge
+  // ahead; the lane keeps a prefer flag.
+  class copy_lane;
+    int read_at[2][ROWS];                  // edge at which each row was read, NEVER before
+    int copied[2];
+    int cursor[2];
+    int candidates[2][$];
+    int prefer;
+    int left;
+    int last_read;
+
+    function new();
+      for (int b = 0; b < 2; b++) begin
+        copied[b] = 0;
+        cursor[b] = 0;
+        candidates[b].delete();
+        for (int r = 0; r < ROWS; r++)
+          read_at[b][r] = NEVER;
+      end
+      prefer = 0;
+      left = 2 * ROWS;
+      last_read = NEVER;
+    endfunction
+
+    static function int bank_of(int q);
+      return (q ^ (q >> 3)) & 1;
+    endfunction
+
+    static function int row_of(int q);
+      return (q >> 1) & (ROWS - 1);
+    endfunction
+
+    static function int queue_at(int bank, int row);
+      return 2 * row + (bank ^ ((row >> 2) & 1));
+    endfunction
+
+    function int read_edge(int q);
+      return read_at[bank_of(q)][row_of(q)];
+    endfunction
+
+    // The search runs from the cursor up to row 127, then from row 0.
+    function bit ahead(int bank, int row, int from);
+      return row >= from;
+    endfunction
+
+    // busy_queue is the queue of the event taken at e - 1, held_queue that of
+    // the event taken at e - 4; -1 where there is none.
+    function void step(int e, int busy_queue, int held_queue);
+      bit busy[2];
+      int pick[2];
+      int start[2];
+      int held_bank;
+      int held_row;
+      int chosen;
+      if (left == 0)
+        return;
+      held_bank = held_queue >= 0 ? bank_of(held_queue) : -1;
+      held_row = held_queue >= 0 ? row_of(held_queue) : -1;
+
+      // traffic and ready banks
+      for (int b = 0; b < 2; b++) begin
+        busy[b] = busy_queue >= 0 && bank_of(busy_queue) == b;
+        start[b] = cursor[b];
+        pick[b] = -1;
+        if (!busy[b])
+          foreach (candidates[b][i])
+            if (pick[b] < 0 && !(b == held_bank && candidates[b][i] == held_row))
+              pick[b] = candidates[b][i];
+      end
+
+      // read
+      chosen = -1;
+      if (pick[0] >= 0 && pick[1] >= 0) begin
+        if (copied[0] != copied[1])
+          chosen = copied[0] < copied[1] ? 0 : 1;
+        else
+          chosen = prefer;
+        prefer = 1 - chosen;
+      end else if (pick[0] >= 0)
+        chosen = 0;
+      else if (pick[1] >= 0)
+        chosen = 1;
+      if (chosen >= 0) begin
+        read_at[chosen][pick[chosen]] = e;
+        copied[chosen]++;
+        cursor[chosen] = (pick[chosen] + 1) % ROWS;
+        left--;
+        last_read = e;
+      end
+
+      // search, from the cursor left by the edge before
+      for (int b = 0; b < 2; b++) begin
+        int found[$];
+        for (int pass = 0; pass < 2; pass++)
+          for (int r = 0; r < ROWS && found.size() < 2; r++) begin
+            bit present;
+            if (ahead(b, r, start[b]) != (pass == 0) || read_at[b][r] < e)
+              continue;
+            if (b == held_bank && r == held_row)
+              continue;
+            present = 0;
+            foreach (candidates[b][i])
+              if (candidates[b][i] == r)
+                present = 1;
+            if (present && !busy[b])
+              continue;
+            found.push_back(r);
+          end
+        candidates[b] = found;
+      end
+    endfunction
+  endclass
+
+  // Runs a copy ahead of time for events given by the edge that takes them,
+  // counted from edge S, up to edge last or until both lanes are done.
+  function automatic void plan_copy(int events[2][int], output copy_lane lanes[2], input int last);
+    for (int lane = 0; lane < 2; lane++)
+      lanes[lane] = new();
+    for (int e = 2; e <= last && e < 4000 && (lanes[0].left > 0 || lanes[1].left > 0); e++)
+      for (int lane = 0; lane < 2; lane++)
+        lanes[lane].step(e, events[lane].exists(e - 1) ? events[lane][e - 1] : -1,
+                         events[lane].exists(e - 4) ? events[lane][e - 4] : -1);
+  endfunction
+
   class ab_reference;
     int pools;
 
@@ -168,6 +297,13 @@ package ab_reference_pkg;
     int swap_hi;
     int changed[2];                        // occupancy changes per lane in this migration
     int change_edges[2][$];                // take edge of each of those changes
+    int change_queues[2][$];               // and its queue
+
+    // COPY ORDER
+    bit order_known;
+    int order_start;                       // edge S
+    copy_lane scans[2];
+    lane_event_t recent[RING][2];
 
     // REGISTERS
     int timeout;
@@ -267,6 +403,9 @@ package ab_reference_pkg;
       changed[1] = 0;
       change_edges[0].delete();
       change_edges[1].delete();
+      change_queues[0].delete();
+      change_queues[1].delete();
+      order_known = 0;
     endfunction
 
     function void clear_overshoot();
@@ -329,6 +468,7 @@ package ab_reference_pkg;
       lane_events[0] = event0;
       lane_events[1] = event1;
       processed = t;
+      recent[t & (RING - 1)] = lane_events;
 
       for (int lane = 0; lane < 2; lane++)
         if (!seen_valid[lane] && seen_admit[lane])
@@ -364,6 +504,8 @@ package ab_reference_pkg;
         judge_lane(t, lane, lane_events[lane], reset_soon, seen_valid[lane], seen_admit[lane]);
       track_shared(t);
       store_ring(t);
+      if (migrating && order_known)
+        step_copy(t);
       if (migrating) begin
         if (history.size() == 0)
           history_base = t;
@@ -486,6 +628,7 @@ package ab_reference_pkg;
         if (migrating) begin
           changed[lane]++;
           change_edges[lane].push_back(t);
+          change_queues[lane].push_back(queue);
         end
       end
     endfunction
@@ -571,6 +714,7 @@ package ab_reference_pkg;
         if (migrating) begin
           changed[lane]++;
           change_edges[lane].push_back(t);
+          change_queues[lane].push_back(queue);
         end
       end
     endfunction
@@ -682,7 +826,149 @@ package ab_reference_pkg;
       changed[1] = 0;
       change_edges[0].delete();
       change_edges[1].delete();
+      change_queues[0].delete();
+      change_queues[1].delete();
+      order_known = 0;
       return 1;
+    endfunction
+
+    // COPY ORDER
+    // Edge S of a start is edge k + 4 of its transfer. Called once k is known,
+    // before the model reaches edge k + 5.
+    function void start_window(int first);
+      if (!migrating || order_known)
+        return;
+      if (processed >= first + 1) begin
+        fail($sformatf("bench: start edge %0d given after the model passed it", first));
+        return;
+      end
+      order_known = 1;
+      order_start = first;
+      for (int lane = 0; lane < 2; lane++)
+        scans[lane] = new();
+    endfunction
+
+    function void step_copy(int t);
+      if (t < order_start + 2)
+        return;
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_event_t busy_event = recent[(t - 1) & (RING - 1)][lane];
+        lane_event_t held_event = recent[(t - 4) & (RING - 1)][lane];
+        scans[lane].step(t, busy_event.valid ? int'(busy_event.queue) : -1,
+                         held_event.valid ? int'(held_event.queue) : -1);
+      end
+    endfunction
+
+    // Edge L, the last read of the lane that finishes later; NEVER while rows
+    // are left.
+    function int last_read();
+      if (scans[0].left > 0 || scans[1].left > 0)
+        return NEVER;
+      return scans[0].last_read > scans[1].last_read ? scans[0].last_read : scans[1].last_read;
+    endfunction
+
+    // Changes taken up to an edge that are logged: taken before L, to a queue
+    // read at most three edges after the event.
+    function int logged(int lane, int last);
+      int count = 0;
+      int end_edge = last_read();
+      foreach (change_edges[lane][i]) begin
+        int t = change_edges[lane][i];
+        if (t <= last && t < end_edge && scans[lane].read_edge(change_queues[lane][i]) <= t + 3)
+          count++;
+      end
+      return count;
+    endfunction
+
+    // Shadow total of a pool after edge x: the new split of every record read
+    // up to edge x - 2. Exact once the lanes have been quiet for SETTLED_EDGES.
+    function longint shadow_total(int p, bit held, int x);
+      int fresh = 1 - active;
+      longint sum = 0;
+      for (int lane = 0; lane < 2; lane++)
+        for (int q = 0; q < 256; q++) begin
+          int k = q & 7;
+          int m = minimum[fresh][k];
+          int o = occupancy[256 * lane + q];
+          if (pool_of[fresh][k] != p || scans[lane].read_edge(q) > x - 2)
+            continue;
+          sum += held ? (o < m ? o : m) : (o > m ? o - m : 0);
+        end
+      return sum;
+    endfunction
+
+    // No change of this migration to a queue that the new profile puts in pool
+    // p was taken at or after edge first.
+    function bit pool_quiet(int p, int first);
+      for (int lane = 0; lane < 2; lane++)
+        foreach (change_edges[lane][i])
+          if (change_edges[lane][i] >= first && pool_of[1 - active][change_queues[lane][i] & 7] == p)
+            return 0;
+      return 1;
+    endfunction
+
+    // A read of USED or RESERVED of the shadow set returns the value after edge
+    // k + 2 of its transfer.
+    function void shadow_read(int p, bit held, longint value, int k, string what);
+      longint total;
+      if (!migrating || !order_known) begin
+        fail($sformatf("bench: %s read with no copy order known", what));
+        return;
+      end
+      total = shadow_total(p, held, k + 2);
+      if (total != value)
+        fail($sformatf("shadow %s of pool %0d reads %0d after edge S + %0d, expected %0d", choose(held, "RESERVED", "USED"),
+                       p, value, k + 2 - order_start, total));
+    endfunction
+
+    function string order_summary(int cycles);
+      int last = last_read();
+      return $sformatf("last read at S + %0d, logged %0d and %0d", last == NEVER ? -1 : last - order_start,
+                       logged(0, order_start + cycles), logged(1, order_start + cycles));
+    endfunction
+
+    // LOG_HIGH and MIG_CYCLES against the copy order. LOG_HIGH is at most the
+    // logged changes, and at least 1 when one was logged before a swap. A swap
+    // comes after phase 3 starts at L + 3. With nothing logged the replay has
+    // no work, and the swap follows at L + 4 as it does without events.
+    function string order_end(int result, int cycles, int log_high[2]);
+      int end_edge = order_start + cycles;
+      int last = last_read();
+      int count[2];
+      for (int lane = 0; lane < 2; lane++) begin
+        count[lane] = logged(lane, end_edge);
+        if (log_high[lane] > count[lane])
+          return $sformatf("LOG_HIGH lane %0d is %0d after %0d logged changes", lane, log_high[lane], count[lane]);
+        if (result == RESULT_SWAP && count[lane] > 0 && log_high[lane] == 0)
+          return $sformatf("LOG_HIGH lane %0d is 0 after %0d logged changes", lane, count[lane]);
+      end
+      if (result == RESULT_OVERFLOW && count[0] <= 256 && count[1] <= 256)
+        return $sformatf("log overflow after %0d and %0d logged changes", count[0], count[1]);
+      if (result == RESULT_SWAP && last == NEVER)
+        return "swap before every record was read";
+      if (result == RESULT_SWAP && cycles < last + 4 - order_start)
+        return $sformatf("MIG_CYCLES %0d with the last read at S + %0d", cycles, last - order_start);
+      if (result == RESULT_SWAP && count[0] + count[1] == 0 && cycles != last + 4 - order_start)
+        return $sformatf("MIG_CYCLES %0d with nothing logged and the last read at S + %0d", cycles,
+                         last - order_start);
+      return "";
+    endfunction
+
+    // Where the verdicts pin the first charge judged by the new set, it must be
+    // taken at the edge after S plus MIG_CYCLES. A charge taken at the swap edge
+    // itself sees the set held before that edge, so the old set judges it.
+    function void check_order(int result, int cycles, int log_high[2]);
+      string reason;
+      if (!order_known || cycles < 0)
+        return;
+      if (result == RESULT_SWAP && swap_edge.hi != NEVER &&
+          (order_start + cycles + 1 < swap_edge.lo || order_start + cycles + 1 > swap_edge.hi))
+        reason = $sformatf("the verdicts place the first charge on the new set at edges %0d to %0d, not at S + MIG_CYCLES + 1 (%0d)",
+                           swap_edge.lo, swap_edge.hi, order_start + cycles + 1);
+      else
+        reason = order_end(result, cycles, log_high);
+      if (reason != "")
+        fail($sformatf("copy order from edge %0d: %s", order_start, reason));
     endfunction
 
     // Changes of a lane in this migration taken at or before an edge.

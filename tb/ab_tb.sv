@@ -144,6 +144,9 @@ module ab_tb;
   int pattern_queues[4];
   int pattern_starts[$];                   // take edge of the first charge of each triple
 
+  // Events placed at chosen edges, ahead of the script and the modes
+  lane_event_t planned[2][int];
+
   // One queue just ahead of the copy in one bank, every third cycle
   int follow_base = 0;
   int follow_lead = 0;
@@ -279,6 +282,11 @@ module ab_tb;
     lane_event_t e;
     int q;
     e = '0;
+    if (planned[lane].exists(at_edge)) begin
+      e = planned[lane][at_edge];
+      planned[lane].delete(at_edge);
+      return e;
+    end
     if (script[lane].size() > 0)
       return script[lane].pop_front();
     case (lane_mode[lane])
@@ -458,6 +466,38 @@ module ab_tb;
         busy_fall_edge = core_edge;
     end
   end
+
+  // ACCESS EDGES
+  // Edge c is the clk_cfg edge that first samples cfg_req at 1, and edge k the
+  // first clk_core edge after clk_cfg edge c + 1. Times are compared in ps, as
+  // edges of the two clocks can fall on one ps.
+  bit request_sampled = 0;
+  longint request_after_ps = -1;
+  int access_k_edge = 0;
+  int start_edge = -1;                     // edge S of the last start
+
+  // A product with $realtime is truncated to whole ns by Verilator, so copy it first
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk_cfg) begin
+    if (cfg_req && !request_sampled)
+      request_after_ps = now_ps() + 10000;
+    request_sampled = cfg_req;
+  end
+
+  always @(posedge clk_core)
+    if (request_after_ps >= 0 && now_ps() > request_after_ps) begin
+      request_after_ps = -1;
+      access_k_edge = core_edge + 1;
+      if (cfg_write && cfg_addr == ADDR_CONTROL && cfg_wdata[1:0] == 2'b01) begin
+        start_edge = access_k_edge + 4;
+        model.start_window(start_edge);
+      end
+    end
 
   // WAITING
   // Rising edges of clk_core up to a time, so that a clk_cfg edge can be
@@ -817,6 +857,9 @@ module ab_tb;
     last_log_high[1] = int'(value[24:16]);
     if (value[15:9] != 0 || value[31:25] != 0)
       fail($sformatf("LOG_HIGH 0x%08h has unlisted bits set", value));
+    model.check_order(result, cycles, last_log_high);
+    if (model.order_known)
+      $display("copy order: %s", model.order_summary(cycles));
     void'(model.migration_end(result, last_done, cycles));
 
     // outputs against the result
@@ -838,8 +881,8 @@ module ab_tb;
     // length without events
     if (result == RESULT_SWAP && !watch_reset && taken[last_done] == taken[mig_first - 1]) begin
       idle_migrations++;
-      if (cycles > IDLE_MIGRATION_CYCLES)
-        fail($sformatf("MIG_CYCLES %0d for a migration without events, limit %0d", cycles, IDLE_MIGRATION_CYCLES));
+      if (cycles != IDLE_SWAP_CYCLES)
+        fail($sformatf("MIG_CYCLES %0d for a migration without events, expected %0d", cycles, IDLE_SWAP_CYCLES));
     end
 
     // log high-water marks
@@ -1203,6 +1246,255 @@ module ab_tb;
     quiesce();
   endtask
 
+  // SHADOW READS
+  // A read of USED or RESERVED returns the value after edge k + 2 of its
+  // transfer. It is checked once the pool has seen no change for
+  // SETTLED_EDGES.
+  localparam int READ_LEAD = 32;           // core edges from the call of a read to edge k + 2 of its transfer
+
+  task automatic read_shadow(int p, int field, int at);
+    logic [31:0] value;
+    int shadow;
+    shadow = 1 - model.active;
+    while (core_edge < start_edge + at - READ_LEAD)
+      @(posedge clk_core);
+    reg_read(pool_address(shadow, p, field), value);
+    if (!model.pool_quiet(p, access_k_edge - SETTLED_EDGES))
+      fail($sformatf("bench: pool %0d changed too close to a read of its shadow totals", p));
+    $display("shadow %s of pool %0d reads %0d after edge S + %0d", choose(field == FIELD_USED, "USED", "RESERVED"), p,
+             value, access_k_edge + 2 - start_edge);
+    model.shadow_read(p, field == FIELD_RESERVED, value, access_k_edge, "shadow total");
+  endtask
+
+  // One charge to each queue, of 1 to 127 cells by row and bank
+  task automatic fill_by_row(int step, int offset);
+    @(posedge clk_core);
+    for (int q = 0; q < 256; q++)
+      for (int lane = 0; lane < 2; lane++)
+        script[lane].push_back(charge(q, 1 + (step * q + offset * (lane + 1)) % 127));
+    quiesce();
+  endtask
+
+  // COPY ORDER UNDER TRAFFIC
+  // The bench runs the copy ahead of time with its own events, which are
+  // placed at edges counted from S = k + 4 of the start's transfer.
+  lane_event_t placed[2][int];
+
+  task automatic migrate_start_placed();
+    start_edge = -1;
+    fork
+      begin
+        wait (start_edge >= 0);
+        for (int lane = 0; lane < 2; lane++)
+          foreach (placed[lane][offset])
+            planned[lane][start_edge + offset] = placed[lane][offset];
+      end
+    join_none
+    migrate_start();
+  endtask
+
+  // Edges, counted from S, of the last read and of the read of queue q
+  function automatic void plan_placed(int lane, int q, output int last, output int read);
+    int events[2][int];
+    copy_lane lanes[2];
+    for (int l = 0; l < 2; l++)
+      foreach (placed[l][offset])
+        events[l][offset] = int'(placed[l][offset].queue);
+    plan_copy(events, lanes, NEVER);
+    last = lanes[0].last_read > lanes[1].last_read ? lanes[0].last_read : lanes[1].last_read;
+    read = q >= 0 ? lanes[lane].read_edge(q) : NEVER;
+  endfunction
+
+  // Verdicts pin the swap, and so edge S: class 7 is dropped by the active set
+  // and admitted by the new one, and lane 1 charges it after the last read.
+  task automatic place_pins();
+    int last;
+    int read;
+    plan_placed(0, -1, last, read);
+    for (int offset = last + 1; offset <= last + 24; offset++)
+      placed[1][offset] = charge(8 * (offset % 32) + 7, 1);
+    set_limit(model.active, 0, 0);
+    set_limit(1 - model.active, 0, 500000);
+  endtask
+
+  // A change taken at edge t before L is logged when its queue is read at
+  // t + 3 or earlier, and not when it is read at t + 6 or later. The charge is
+  // placed so that its queue is read two or three edges after it (logged) or
+  // six or seven (not logged).
+  function automatic int place_single(int lane, int q, int near, bit logged);
+    for (int t = near - 9; t <= near + 1; t++) begin
+      int last;
+      int read;
+      int distance;
+      placed[lane].delete();
+      placed[lane][t] = charge(q, 5 + lane);
+      plan_placed(lane, q, last, read);
+      placed[lane].delete();
+      distance = read - t;
+      if (logged ? (distance == 2 || distance == 3) && t < last : distance == 6 || distance == 7)
+        return t;
+    end
+    return NEVER;
+  endfunction
+
+  localparam int SINGLE_EDGES[4] = '{9, 74, 160, 258};   // records read early, in the first pass, after the wrap, last
+
+  task automatic single_change_rounds();
+    int result;
+    int events[2][int];
+    copy_lane free_run[2];
+    plan_copy(events, free_run, NEVER);
+    foreach (SINGLE_EDGES[i])
+      for (int logged = 1; logged >= 0; logged--) begin
+        int chosen[2];
+        placed[0].delete();
+        placed[1].delete();
+        for (int lane = 0; lane < 2; lane++) begin
+          int t;
+          int q;
+          t = NEVER;
+          q = -1;
+          for (int step = 0; step < 9 && t == NEVER; step++) begin
+            int near;
+            near = SINGLE_EDGES[i] + (step % 2 ? (step + 1) / 2 : -(step / 2));
+            q = -1;
+            for (int j = 0; j < 256; j++)
+              if (free_run[lane].read_edge(j) == near && (j & 7) != 7)
+                q = j;
+            if (q >= 0)
+              t = place_single(lane, q, near, logged);
+          end
+          if (t == NEVER)
+            fail($sformatf("bench: no edge found for a %s change near the record read at S + %0d",
+                           choose(logged, "logged", "unlogged"), SINGLE_EDGES[i]));
+          else
+            placed[lane][t] = charge(q, 5 + lane);
+          chosen[lane] = q;
+          $display("lane %0d: queue %0d charged at S + %0d, %s", lane, q, t, choose(logged, "logged", "not logged"));
+        end
+        place_pins();
+        migrate_start_placed();
+        migrate_wait(result);
+        expect_result(result, RESULT_SWAP, "single changes at known edges of the copy");
+        for (int lane = 0; lane < 2; lane++)
+          if (last_log_high[lane] != logged)
+            fail($sformatf("LOG_HIGH lane %0d is %0d after one change to queue %0d, which is %s", lane,
+                           last_log_high[lane], chosen[lane], choose(logged, "logged", "not logged")));
+      end
+  endtask
+
+  // The last record of one lane held off: one to three dropped charges to its
+  // queue, placed so that the copy ends later than with the same events to an
+  // early queue of that bank. The hold-off of that one queue, and not the busy
+  // bank alone, then sets the end of the copy and so MIG_CYCLES, and nothing
+  // is logged.
+  function automatic bit holds_off(int lane, int q, int early, int pattern[$]);
+    int held_last;
+    int busy_last;
+    int read;
+    placed[lane].delete();
+    foreach (pattern[i])
+      placed[lane][pattern[i]] = charge(q, 127);
+    plan_placed(lane, q, held_last, read);
+    placed[lane].delete();
+    foreach (pattern[i])
+      placed[lane][pattern[i]] = charge(early, 127);
+    plan_placed(lane, q, busy_last, read);
+    placed[lane].delete();
+    return held_last > busy_last;
+  endfunction
+
+  task automatic late_record_rounds();
+    int result;
+    int events[2][int];
+    copy_lane free_run[2];
+    plan_copy(events, free_run, NEVER);
+    for (int lane = 0; lane < 2; lane++) begin
+      int q;
+      int early;
+      int pattern[$];
+      bit found;
+      q = -1;
+      early = -1;
+      for (int j = 0; j < 256; j++)
+        if (free_run[lane].read_edge(j) == free_run[lane].last_read)
+          q = j;
+      for (int j = 0; j < 256; j++)
+        if (free_run[lane].read_edge(j) < 20 && copy_lane::bank_of(j) == copy_lane::bank_of(q) && (j & 7) != 7)
+          early = j;
+      if ((q & 7) == 7 || early < 0)
+        fail("bench: no queue for the last record rounds");
+      found = 0;
+      placed[0].delete();
+      placed[1].delete();
+      for (int count = 1; count <= 3 && !found; count++)
+        for (int first = free_run[lane].last_read - 12; first <= free_run[lane].last_read - 2 && !found; first++)
+          for (int gaps = 0; gaps < (count == 1 ? 1 : count == 2 ? 3 : 9) && !found; gaps++) begin
+            pattern.delete();
+            pattern.push_back(first);
+            if (count >= 2)
+              pattern.push_back(first + 1 + gaps % 3);
+            if (count == 3)
+              pattern.push_back(pattern[1] + 1 + gaps / 3);
+            found = holds_off(lane, q, early, pattern);
+          end
+      if (!found)
+        fail("bench: no events hold off the last record alone");
+
+      // the charges are dropped, so that nothing is logged
+      set_limit(model.active, model.pool_of[model.active][q & 7], 0);
+      foreach (pattern[i])
+        placed[lane][pattern[i]] = charge(q, 127);
+      place_pins();
+      migrate_start_placed();
+      migrate_wait(result);
+      expect_result(result, RESULT_SWAP, "last record held off");
+      $display("lane %0d: last record, queue %0d, held off by %0d events from S + %0d: MIG_CYCLES %0d", lane, q,
+               pattern.size(), pattern[0], last_cycles);
+    end
+  endtask
+
+  // Events on both lanes up to S + 60, then none: the order they leave shows
+  // in shadow totals read later in the copy, whatever the replay's pace.
+  task automatic burst_rounds();
+    int result;
+    placed[0].delete();
+    placed[1].delete();
+    for (int offset = -2; offset <= 60; offset++)
+      for (int lane = 0; lane < 2; lane++)
+        if (random.chance(80))
+          placed[lane][offset] = random.chance(25) ? give_back(random.range(0, 255), random.range(1, 20)) :
+                                                     charge(random.range(0, 255) & ~7 | random.range(0, 6),
+                                                            random.range(1, 20));
+    place_pins();
+    migrate_start_placed();
+    read_shadow(3, FIELD_RESERVED, 80);
+    read_shadow(6, FIELD_USED, 165);
+    read_shadow(2, FIELD_RESERVED, 250);
+    migrate_wait(result);
+    expect_result(result, RESULT_SWAP, "burst at the start of the copy");
+  endtask
+
+  // Classes 0 to 6 in pools 1 to 7 with minimums that split their occupancy,
+  // class 7 in pool 0 for the pins.
+  task automatic order_rounds();
+    int result;
+    for (int k = 0; k < 7; k++)
+      stage(k, 15 + 11 * k, k % 4, 1 + k);
+    stage(7, 0, 0, 0);
+    fill_by_row(61, 29);
+    pools_after_migration = 0;
+    migrate(result);
+    expect_result(result, RESULT_SWAP, "profile for the copy order runs");
+    single_change_rounds();
+    late_record_rounds();
+    burst_rounds();
+    pools_after_migration = 1;
+    quiesce();
+    check_pools(0);
+    check_register(ADDR_ERRORS);
+  endtask
+
   task automatic test_replay();
     int result;
     int logged;
@@ -1317,6 +1609,8 @@ module ab_tb;
     drain_everything();
     check_pools(1);
     check_register(ADDR_ERRORS);
+
+    order_rounds();
   endtask
 
   // SWAP
@@ -1850,6 +2144,53 @@ module ab_tb;
       fail($sformatf("bench: only %0d reads of the shadow totals during the copy", reads));
   endtask
 
+  // SHADOW TOTALS AT KNOWN EDGES
+  // Without events the copy reads one record at every edge in the stated
+  // order. The queues hold occupancies that differ by row and bank, and the
+  // profile puts the classes in pools of their own or in pairs, with minimums
+  // that split each occupancy between RESERVED and USED. A shadow total read
+  // at a known edge then shows which records have been copied.
+  task automatic shadow_order_rounds();
+    int result;
+    limits_all(model.active, 1 << 19);
+    fill_by_row(89, 47);
+    pools_after_migration = 0;
+
+    // each class in a pool of its own
+    for (int k = 0; k < CLASSES; k++)
+      stage(k, 20 + 9 * k, 0, k % pools);
+    quiesce();
+    migrate_start();
+    read_shadow(1 % pools, FIELD_RESERVED, 80);
+    read_shadow(2 % pools, FIELD_USED, 165);
+    read_shadow(5 % pools, FIELD_RESERVED, 250);
+    migrate_wait(result);
+    expect_result(result, RESULT_SWAP, "copy without events, shadow totals read");
+
+    // classes in pairs, read at other edges
+    for (int k = 0; k < CLASSES; k++)
+      stage(k, 60, 0, (4 + k / 2) % pools);
+    quiesce();
+    migrate_start();
+    read_shadow(4 % pools, FIELD_USED, 115);
+    read_shadow(6 % pools, FIELD_RESERVED, 200);
+    migrate_wait(result);
+    expect_result(result, RESULT_SWAP, "copy without events, shadow totals of class pairs read");
+
+    // the length without events, one cycle either side
+    reg_write(ADDR_TIMEOUT, IDLE_SWAP_CYCLES - 1);
+    migrate(result);
+    expect_result(result, RESULT_TIMEOUT, "migration without events, TIMEOUT one below its length");
+    if (last_cycles != IDLE_SWAP_CYCLES - 1)
+      fail($sformatf("MIG_CYCLES %0d after a timeout of %0d", last_cycles, IDLE_SWAP_CYCLES - 1));
+    reg_write(ADDR_TIMEOUT, IDLE_SWAP_CYCLES + 1);
+    migrate(result);
+    expect_result(result, RESULT_SWAP, "migration without events, TIMEOUT one above its length");
+    reg_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+    pools_after_migration = 1;
+    check_pools(0);
+  endtask
+
   // REGISTERS
   localparam logic [15:0] UNUSED_ADDRESSES[8] = '{16'h0007, 16'h000f, 16'h0018, 16'h00ff, 16'h0200, 16'h1000,
                                                    16'h8001, 16'hffff};
@@ -2085,6 +2426,8 @@ module ab_tb;
         end
     wait_core(8);
     check_pools(1);
+
+    shadow_order_rounds();
   endtask
 
   // RESET OF CLK_CFG
