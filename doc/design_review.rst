@@ -509,3 +509,86 @@ in run freeze8.
        were. The tree stage of t34 warns of the root and the first spine
        repeater at 48.8 and 46.6 ps, as on freeze7.
      - ``FLW-0972`` in the tree stage's log of every run
+
+Release 1.4
+-----------
+
+Release 1.4 states the copy order in the interface and holds the bench to
+it. The RTL and every flow input are unchanged, so release 1.3's layouts
+stand. The interface text was read against the RTL by a reviewer who wrote
+none of it, and the tests were written from the text alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The interface leaves the copy order free, so three mutants that copy
+       every record once in another order (4, 20 and 27) cannot be caught
+       by any test written from it. It also gives no edge for a register
+       access, so a read during a copy cannot be tied to an edge.
+     - serious
+     - The interface now gives the record placement by lane, bank and row,
+       the per-edge steps of each lane's copy, the whole order of a copy
+       without events with its exact length of 262 cycles, the rules that
+       hold under any traffic, and the edges at which each register access
+       takes effect. The review of the text against the RTL, with its own
+       simulations, reported 17 differences. The three that were wrong (the
+       first access after a reset, events taken in the initialisation walk,
+       which hold nothing off, and the 262 cycles, which need a
+       ``TIMEOUT`` of 263 or more) and the ambiguous ones (the prefer flag,
+       the cursor that the search uses, the edge L when one lane never
+       finishes) are corrected. The bench then showed that a charge at the
+       swap edge is judged by the old set, which the text now states.
+     - the review's simulations; the bench's copy-order checks in 85
+       migrations of the twelve runs
+   * - K2
+     - A test of the order must read every order but the stated one
+       differently within the access window.
+     - serious
+     - The model steps each lane's copy as stated. The ``registers`` run
+       reads shadow ``USED`` and ``RESERVED`` at five known edges of two
+       copies without events, with occupancies that differ by row, bank and
+       lane. The ``replay`` run places single charges, held-off last
+       records and a burst at chosen edges of twelve copies and checks
+       ``LOG_HIGH``, ``MIG_CYCLES`` and the shadow totals. On four wrong
+       orders made by hand in a scratch copy of the model (lane 1's bank 1
+       or bank 0 starting at row 16, row 59 of lane 1's bank 1 copied after
+       the wrap, lane 0's cursor compare with bit 1 at 1), the shadow reads
+       failed on all four, the single changes on all four, the burst on all
+       four and the held-off last record on two. The first bench version
+       accepted a start one edge late, because Verilator truncates
+       ``$realtime`` to whole nanoseconds inside a product; the bench's
+       clock times now copy it first.
+     - ``registers`` and ``replay`` runs; the failing runs of the wrong
+       orders
+   * - K3
+     - New tests could change the workload and idle stimulus, and so the
+       bench goals and the power figures.
+     - minor
+     - The new rounds come after the existing ones of their runs, and no
+       existing test was removed. The workload and idle figures are
+       unchanged (287 migration cycles, 2.0 events a cycle, latency 5,
+       and the four power window times).
+     - the sign-off's bench figures
+   * - K4
+     - Mutants were 24 of 30 against 26.
+     - serious
+     - 27 of 30 and 19 of 20 with the bench of release 1.4. Mutants 4, 20
+       and 27 fail the shadow reads of ``registers``. 11 and 26 (power
+       only) and 14 and 90 (lost resets that need a reset under the
+       8-cycle minimum) survive, with their reasons in the testbench's
+       Surviving mutants. The ``mutants`` pending row is removed.
+     - ``make bench``, ``signoff run --only
+       lock,design,bench,coverage,mutants``
+   * - K5
+     - No clean-checkout run has given SIGNOFF PASS.
+     - serious
+     - Open. The clean-checkout ``make signoff`` of the release 1.4 commit
+       follows release 1.3's record, as a run of its own.
+     - not run yet
