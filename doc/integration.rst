@@ -35,13 +35,13 @@ delay in its arcs, and the top balances its own tree to the ``clk_core`` pin
 with the view's figures. No phase relation between the two clocks is
 needed.
 
-The hand-off design's tree (run kit7) gives these latencies from the pin to
+The hand-off design's tree (run kit8) gives these latencies from the pin to
 the sinks. The routed figures are late arrivals from the project's clock
 report on the extracted layout, with the constraints' 5% derate. The Liberty view's
 figures are its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 a rising edge, each view written in a session with its corner alone.
 
-.. list-table:: Clock latency of release 1.2 (ps, estimates: the memory clock pins count 25 fF each)
+.. list-table:: Clock latency of release 1.3 (ps, estimates: the memory clock pins count 25 fF each)
    :header-rows: 1
 
    * - Corner
@@ -49,20 +49,21 @@ a rising edge, each view written in a session with its corner alone.
      - ``clk_core``, Liberty view, min and max
      - ``clk_cfg``, Liberty view, min and max
    * - SS
-     - 239.6 to 285.2
-     - 208.2, 261.5
-     - 76.1, 87.8
+     - 235.6 to 279.5
+     - 204.4, 256.1
+     - 75.8, 88.5
    * - TT
-     - 185.7 to 219.6
-     - 162.8, 202.7
-     - 60.3, 69.8
+     - 182.2 to 213.3
+     - 161.3, 196.7
+     - 60.0, 70.6
    * - FF
-     - 153.8 to 185.7
-     - 136.1, 172.2
-     - 51.6, 59.9
+     - 149.0 to 178.7
+     - 133.9, 165.5
+     - 51.3, 60.7
 
-Release 1.1's views (run kit6) gave 209.4 and 267.4 ps at SS for
-``clk_core``, within 6 ps of these.
+Release 1.2's views (run kit7) gave 208.2 and 261.5 ps at SS for
+``clk_core``, within 6 ps of these, and release 1.1's (run kit6) 209.4 and
+267.4 ps.
 Release 1.0's tree had 336 to 394 ps at SS from the pin to the sinks. A
 top built for release 1.0 must move its balance point by about 100 ps.
 

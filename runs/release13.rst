@@ -6,8 +6,9 @@ a fresh clone of commit ``803101f`` with an empty ``build/`` (a link to a
 new folder under ``/var/cache``), started at 19:13 with nothing heavy
 beside it but two short measurement sessions in its first minutes. The RTL
 is the frozen ``d8f3376``. The run's ECO half (kit8) had not finished when
-the working period ended, so the clean-checkout sign-off of release 1.3 is
-not recorded yet and its ECO figures are missing. Release 1.2's freeze7 is
+the working period ended. A second clean-checkout run of ``faeb3d4``
+rebuilt freeze8 to the byte and built kit8 (run record, Release 1.3
+clean-checkout sign-off), which holds the ECO's figures. Release 1.2's freeze7 is
 the reference. Figures that include a memory path are estimates, because
 the memory has a typical view only.
 
@@ -20,9 +21,8 @@ Sign-off
 
 Setup is +42.7 ps at SS (func) and hold +10.8 ps at FF, the static drop
 0.93% on VDD and 0.97% on VSS. The sign-off ran in the clone, so its
-``--record`` went to the clone's ``runs/signoff.csv``. That file is not
-carried here, and ``runs/signoff.csv`` keeps freeze7's and kit7's
-figures until the release 1.3 clean run completes.
+``--record`` went to the clone's ``runs/signoff.csv``. ``runs/signoff.csv`` now
+holds the second clean run's figures, which are equal for freeze8.
 
 The placement is freeze7's to the byte, since no input of the stages up to
 placement changed, and the tree stage and global route equal run t34 of
