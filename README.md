@@ -12,84 +12,76 @@ file macros. A late kit update (x1 flip-flops, x1 clock gates and AOI and OAI
 cells of seven or more inputs banned, 12% more wire capacitance on M1 to M5)
 is absorbed by ECO on the frozen design's signed-off database.
 
-![Standard cells by unit, run kit7](runs/kit7_units.png)
+![Standard cells by unit, run kit8](runs/kit8_units.png)
 
-The picture is the routed ECO layout of run kit7. Lane 0's memories stand
-along the north edge and lane 1's along the south edge, with their pin
-channels between the pairs. The pool file fills the centre band, each
-lane's pipeline sits at the west end of its half, and the scan engines and
-replay logs fill the east. The yellow marks are the 54 groups of spare
-cells. The clock tree of release 1.3's frozen design is in
+The picture is the routed ECO layout of run kit8, the hand-off design.
+Lane 0's memories stand along the north edge and lane 1's along the south
+edge, with their pin channels between the pairs. The pool file fills the
+centre band, each lane's pipeline sits at the west end of its half, and the
+scan engines and replay logs fill the east. The yellow marks are the 54
+groups of spare cells. The clock tree of release 1.3 is in
 `runs/freeze8_clock_tree.png`: the seven unit clock gates are cloned into
-27 by region and fed from a spine and a tap for each region, and each
-leaf and inner buffer is sized to its load. Its units and scan chains,
-stitched leaf by leaf along the tree, are in `runs/freeze8_units.png` and
-`runs/freeze8_scan_chains.png`.
+27 by region and fed from a spine and a tap for each region, and each leaf
+and inner buffer is sized to its load. The frozen design's units and scan
+chains, stitched leaf by leaf along the tree, are in
+`runs/freeze8_units.png` and `runs/freeze8_scan_chains.png`.
 
-## Status: release 1.2, not signed off; release 1.3 half built
+## Status: release 1.3 handed off, not signed off; release 1.4's bench landed
 
-Release 1.2 is the ECO'd design of run kit7 and its hand-off views, made
-from the frozen design of run freeze7. Both are the runs of one
-`make -j2 signoff JOBS=6` from a fresh clone of commit `24a418c` with an
-empty `build/` (run record, Release 1.2 clean-checkout sign-off). It is
-**not signed off**: the testbench catches 24 of 30 mutants in the draw
-over all modules against the 26 that the limits ask for, and clock
-network power (2.39 mW on freeze7, 2.43 mW on kit7, against 2.0 mW) and
-functional hold buffers (1,214 and 2 shared against 1,100) miss their
-targets.
+Release 1.3 is the ECO'd design of run kit8 and its hand-off views, made
+from the frozen design of run freeze8. Both are the runs of one
+`make -j2 signoff JOBS=6` from a fresh clone of commit `faeb3d4` with an
+empty `build/`, which ended in 4 h 52 min (run record, Release 1.3
+clean-checkout sign-off). Release 1.3 is **not signed off**: with its
+bench the sign-off's `mutants` check catches 24 of 30 mutants in the draw
+over all modules, against 26, and is open on both designs. Every other
+check passes, 27 on freeze8 and 28 on kit8, and kit8 meets every target
+of releases 1.1 to 1.3, clock network power (1.86 mW) and functional hold
+buffers (629 with the shared ones) among them.
 
-Release 1.3 changes the clock tree stage and the hold repairs alone, with
-the RTL and the testbench unchanged (commit `803101f`). Leaf and inner
-tree buffers are sized to their load, and hold is repaired with delay
-cells at a functional margin of 15 ps (plan, Clock tree and Hold margin).
-Its frozen design, run freeze8, is the frozen half of a
-`make -j2 signoff JOBS=6` from a fresh clone of `803101f` with an empty
-`build/`. On freeze8 the clock network power is 1.81 mW and the
-functional hold buffers are 363 and 2 shared, so both release 1.2 misses
-are met on the frozen design, and its sign-off is OPEN with mutants the
-only open check. The ECO half of that run (kit8) was stopped unfinished at
-the end of the working period, since the host ran its stages up to 87%
-slower than in release 1.2, so release 1.3 has no ECO design, no hand-off
-views and no clean-checkout record yet (run record, Release 1.3 runs).
-Release 1.2's views remain the hand-off.
+Release 1.4 states the copy order in the interface and holds the bench to
+it, with the RTL and every flow input unchanged (Design review, Release
+1.4). With release 1.4's bench, `make bench` at commit `629f244` catches
+27 of 30 and 19 of 20, and `mutants` passes. Release 1.4's own
+clean-checkout `make signoff`, which must show SIGNOFF PASS on both
+designs, has not been run yet, so no design is signed off.
 
-Figures come from the frozen RTL (commit `d8f3376`). Release 1.2's come
-from runs freeze7 and kit7, built from commit `24a418c`. Release 1.3's
-frozen column comes from run freeze8, built from commit `803101f`, and its
-ECO column is empty. Release 1.0's and 1.1's columns are in the runs table
-(Runs, Release 1.0 figures and Release 1.1 figures). A row that names
-another run says so.
+Figures come from the frozen RTL (commit `d8f3376`) and from runs freeze8
+and kit8 of the clean-checkout run of commit `faeb3d4`, apart from the
+second mutants figure, which is release 1.4's `make bench`. Release 1.0's
+to 1.2's columns are in the runs table (Runs, Release 1.0 figures to
+Release 1.2 figures). A row that names another run says so.
 
-| Target | Limit | 1.2 frozen (freeze7) | 1.2 ECO (kit7) | 1.3 frozen (freeze8) | 1.3 ECO (kit8) | Measured by |
-| --- | --- | --- | --- | --- | --- | --- |
-| Sustained events a cycle during a migration | 2.0 | 2.000 | same RTL | 2.000 | same RTL | bench `test=workload` |
-| Migration under full uniform load | 1,000 cycles | 287 cycles | same RTL | 287 cycles | same RTL | bench `test=workload` |
-| Verdict latency | 6 cycles | 5 cycles | same RTL | 5 cycles | same RTL | every bench run |
-| Line and branch coverage | 90% | 99.76%, 99.66% | same RTL | 99.76%, 99.66% | same RTL | signoff coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (fails), 19 of 20 | same RTL | 24 of 30 (fails), 19 of 20 | same RTL | signoff mutants |
-| Instances before scan | about 48,000 | 64,894 at 8 pools (corrected estimate, see the plan, Size) |  | same synthesis |  | synthesis of freeze2 |
-| Die area, outline | at most 21,600 um2, 1.4:1 | 21,222 um2, 172.368 x 123.12 um, 1.400:1 | unchanged (frozen check) | 21,222 um2, 172.368 x 123.12 um, 1.400:1 | not built | signoff goals, floorplan check |
-| Utilisation at floorplan | 52% | 52.9% |  | 52.9% |  | floorplan check |
-| Instances, routed |  | 65,479 (702 spare and 54 tie cells among them) | 65,745 | 64,630 (702 spare and 54 tie cells among them) | not built | stage figures |
-| Clock tree cells on `clk_core` (with the `clk_cfg` tree) | at most 620 (release 1.1) | 549 (574) | same tree | 534 (559) | not built | clock figures |
-| Latest `clk_core` sink at SS, on estimates after the tree | at most 300 ps (release 1.1) | 291.9 ps |  | 280.6 ps |  | clock figures |
-| `clk_core` latency at SS, routed |  | 233.6 to 287.4 ps | 239.6 to 285.2 ps | 229.7 to 270.2 ps | not built | own clock report |
-| Sign-off setup at SS before any swap of the final stage | at least +18 ps (release 1.1) | +33.1 ps (no swap) | -6.6 ps, +7.3 ps after 22 swaps | +42.7 ps (no swap) | not built | final stage log |
-| Sign-off setup and hold, every mode and corner | 0 ps | +33.1 ps (func, SS), +6.9 ps (FF) | +12.2 ps (func, SS), +11.4 ps (FF) | +42.7 ps (func, SS), +10.8 ps (FF) | not built | signoff slack |
-| Skew within `clk_core`, SS / TT / FF | 80 ps; 70 ps at SS for release 1.1 | 53.8 / 41.1 / 37.9 ps | 45.6 / 33.9 / 31.9 ps | 40.5 / 29.5 / 29.4 ps | not built | own clock report, both modes |
-| Clock pin slew at TT | 60 ps | 56.1 ps | 57.0 ps | 49.9 ps | not built | own clock report |
-| SLVT share of instances | at most 28% | 13.8% | 13.8% | 13.6% | not built | own script |
-| Clock network power, workload, TT | at most 2.0 mW (release 1.1) | 2.39 mW (fails) | 2.43 mW (fails) | 1.81 mW | not built | power ratio script's report |
-| Standard-cell power at full load, SRAMs excluded | lower than release 1.0 by at least the clock saving | 10.77 mW (0.21 mW lower than freeze6) | 11.00 mW (0.24 mW lower than kit6) | 10.13 mW (0.64 mW lower than freeze7) | not built | own script |
-| Idle to full standard-cell power, SRAMs excluded | at most 15% | 7.2% (0.777 mW idle) | 7.2% (0.790 mW idle) | 6.4% (0.651 mW idle) | not built | own script |
-| Hold buffers, shift / functional / both | at most 1,300 for shift; functional and both at most 1,100 (release 1.2) | 34 / 1,214 / 2 (functional misses) | 39 / 1,469 / 2 | 31 / 363 / 2 | not built | clock figures, hold buffers by path |
-| Spare cells | about one a hundred instances (release 1.2) | 702 in 54 groups, with 54 tie cells | same cells (frozen check) | 702 in 54 groups, with 54 tie cells | not built | floorplan check, spare cells |
-| Scan shift through every chain | all chains | all eight, 0 of 256 bits wrong | all eight, 0 of 256 bits wrong | all eight, 0 of 256 bits wrong | not built | own script |
-| Control outputs known after reset (four-state) | none unknown | none unknown | same RTL | none unknown | same RTL | `make xcheck` |
-| Static IR drop, VDD / VSS | 2.5% | 0.94% / 0.97% | 0.94% / 0.97% | 0.93% / 0.97% | not built | signoff ir |
-| Banned cells in the netlist | none | 5,201 `SDFHx1` (kit as installed) | none | not run | not built | `make kit-banned-check` |
-| ECO changes |  |  | 5,223 cells resized (5,201 banned flip-flops and 22 setup swaps among them), 266 added, 0 removed, 13,024 nets rerouted |  | not built | signoff frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `electrical` among them, mutants open | SIGNOFF OPEN: 28 checks pass, `frozen` and `electrical` among them, mutants open | SIGNOFF OPEN: 27 checks pass, `electrical` among them, mutants open | not built | `signoff run --record` |
+| Target | Limit | 1.3 frozen (freeze8) | 1.3 ECO (kit8) | Measured by |
+| --- | --- | --- | --- | --- |
+| Sustained events a cycle during a migration | 2.0 | 2.000 | same RTL | bench `test=workload` |
+| Migration under full uniform load | 1,000 cycles | 287 cycles | same RTL | bench `test=workload` |
+| Verdict latency | 6 cycles | 5 cycles | same RTL | every bench run |
+| Line and branch coverage | 90% | 99.76%, 99.66% | same RTL | signoff coverage |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (fails), 19 of 20; 27 of 30, 19 of 20 with release 1.4's bench | same RTL | signoff mutants |
+| Instances before scan | about 48,000 | 64,894 at 8 pools (corrected estimate, see the plan, Size) | same synthesis | synthesis of freeze2 |
+| Die area, outline | at most 21,600 um2, 1.4:1 | 21,222 um2, 172.368 x 123.12 um, 1.400:1 | unchanged (frozen check) | signoff goals, floorplan check |
+| Utilisation at floorplan | 52% | 52.9% |  | floorplan check |
+| Instances, routed |  | 64,630 (702 spare and 54 tie cells among them) | 64,988 | stage figures |
+| Clock tree cells on `clk_core` (with the `clk_cfg` tree) | at most 620 (release 1.1) | 534 (559) | same tree | clock figures |
+| Latest `clk_core` sink at SS, on estimates after the tree | at most 300 ps (release 1.1) | 280.6 ps |  | clock figures |
+| `clk_core` latency at SS, routed |  | 229.7 to 270.2 ps | 235.6 to 279.5 ps | own clock report |
+| Sign-off setup at SS before any swap of the final stage | at least +18 ps (release 1.1) | +42.7 ps (no swap) | -3.0 ps, +19.0 ps after 70 swaps | final stage log |
+| Sign-off setup and hold, every mode and corner | 0 ps | +42.7 ps (func, SS), +10.8 ps (FF) | +19.0 ps (func, SS), +10.7 ps (FF) | signoff slack |
+| Skew within `clk_core`, SS / TT / FF | 80 ps; 70 ps at SS for release 1.1 | 40.5 / 29.5 / 29.4 ps | 43.9 / 31.0 / 29.7 ps | own clock report, both modes |
+| Clock pin slew at TT | 60 ps | 49.9 ps | 59.3 ps | own clock report |
+| SLVT share of instances | at most 28% | 13.6% | 13.7% | own script |
+| Clock network power, workload, TT | at most 2.0 mW (release 1.1) | 1.81 mW | 1.86 mW | power ratio script's report |
+| Standard-cell power at full load, SRAMs excluded | lower than release 1.0 by at least the clock saving | 10.13 mW (0.64 mW lower than freeze7) | 10.39 mW (0.61 mW lower than kit7) | own script |
+| Idle to full standard-cell power, SRAMs excluded | at most 15% | 6.4% (0.651 mW idle) | 6.4% (0.668 mW idle) | own script |
+| Hold buffers, shift / functional / both | at most 1,300 for shift; functional and both at most 1,100 (release 1.2) | 31 / 363 / 2 | 34 / 625 / 4 | clock figures, hold buffers by path |
+| Spare cells | about one a hundred instances (release 1.2) | 702 in 54 groups, with 54 tie cells | same cells (frozen check) | floorplan check, spare cells |
+| Scan shift through every chain | all chains | all eight, 0 of 256 bits wrong | all eight, 0 of 256 bits wrong | own script |
+| Control outputs known after reset (four-state) | none unknown | none unknown | same RTL | `make xcheck` |
+| Static IR drop, VDD / VSS | 2.5% | 0.93% / 0.97% | 0.93% / 0.97% | signoff ir |
+| Banned cells in the netlist | none | 5,201 `SDFHx1` (kit as installed) | none | `make kit-banned-check` |
+| ECO changes |  |  | 5,272 cells resized (5,201 banned flip-flops and 70 setup swaps among them), 358 added, 0 removed, 13,161 nets rerouted | signoff frozen |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `electrical` among them, mutants open | SIGNOFF OPEN: 28 checks pass, `frozen` and `electrical` among them, mutants open | `signoff run --record` |
 
 Flat timing across a hierarchy does not apply: the bank is a single flat
 level.
@@ -105,7 +97,9 @@ memory at 2 mW, and power counts the memory only as its Liberty view states.
 The RTL is frozen at commit `d8f3376` (rtl/ and the memory model in sim/).
 A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The kit update needs no RTL or test
-change, so `eco/` holds no patch.
+change. Revision 2 (the `TIMEOUT` 0 rule and the new `ID`) is made as
+patches in `eco/`, which `make fix-sources` applies to a copy under
+`build/fix`; the frozen RTL and bench stay as they are.
 
 ## What is closed and what is open
 
@@ -132,50 +126,57 @@ Closed:
   - review findings F1 (clone enables repaired in the tree stage) and F4
     (emptied leaves removed).
 - `make signoff` from a fresh clone with an empty `build/`, at the release
-  commit, in 3 h 57 min (run record, Release 1.2 clean-checkout sign-off).
+  commit: release 1.2 in 3 h 57 min, release 1.3 in 4 h 52 min (run
+  records, Release 1.2 and Release 1.3 clean-checkout sign-off). The
+  second build of freeze8 repeats the first to the byte.
 - Our own scripts run in `make signoff` on both runs, each with a failing
   case in `tests/cases/`, followed by the run record's figures (clock,
   tree driver and hold figures). `runs/signoff.csv` is recorded from
-  freeze7 and kit7.
-- Release 1.3's changes on the frozen design, judged on freeze7's
-  placement before the full run (run record, Release 1.3 trials) and
-  built in freeze8:
+  freeze8 and kit8.
+- Release 1.3's changes, judged on freeze7's placement before the full
+  run (run record, Release 1.3 trials) and built in freeze8 and kit8:
   - leaf and inner tree buffers sized to their load, and each master swap
-    estimated again: clock network power 1.81 mW against 2.39 mW, skew at
-    SS 40.5 ps against 53.8 ps, latest sink 280.6 ps against 291.9 ps
-    (finding J1);
+    estimated again: clock network power 1.81 mW on freeze8 and 1.86 mW
+    on kit8, against 2.39 and 2.43 mW on release 1.2 (finding J1);
   - functional hold repaired at 15 ps, derived from freeze7's fall to the
     extracted layout, with the kit's delay cells: 363 functional and 2
-    shared hold buffers against 1,214 and 2, hold at sign-off +10.8 ps
-    against +6.9 ps (J2, plan, Hold margin);
-  - every miss that the README lists has its pending row (J3).
+    shared hold buffers on freeze8 and 625 and 4 on kit8, against 1,214
+    and 2 on freeze7 (J2, plan, Hold margin);
+  - every miss that the README lists has its pending row (J3); the
+    clock power and hold buffer rows are removed, since kit8 meets both.
+- Release 1.4's specification and bench (Design review, Release 1.4, K1
+  to K4): the interface states the copy order and the register access
+  edges, read against the RTL by a reviewer who wrote none of it; the
+  model follows the order, and new rounds of `registers` and `replay`
+  written from the text catch mutants 4, 20 and 27. Mutants 27 of 30 and
+  19 of 20, and the `mutants` pending row is removed.
 
-Open (each miss stands in `signoff/pending` with its figure):
+Open:
 
-- Mutants: 24 of 30 caught in the draw over all modules, against 26, after
-  three further attempts on each survivor.
-- Clock network power and functional hold buffers: met on freeze8, missed
-  on release 1.2 (freeze7 and kit7). Release 1.3's ECO (kit8) is not built,
-  so the rows stay until it is measured. kit7 carried 0.04 mW more clock
-  power than freeze7 and 260 more hold buffers, 208 of them from the ECO's
-  own placement estimates (plan, Hold margin).
-- The clean-checkout `make signoff` of release 1.3: its frozen half built
-  and signed off OPEN with mutants alone open, its ECO half was stopped
-  unfinished. Two of our scripts of the release commit failed on freeze8,
-  because they took only `BUF` cells for hold buffers and freeze8's are
-  `HB4xp67`: `make hold-figures`, run by hand, stopped at its first hold
-  buffer, and the run's failing case of the scan link figures stopped on
-  a link through a delay cell before the damage it looks for. The
-  scripts now take the delay cells (commit `786b00b`), and with them the
-  hold figures, the scan link figures and that failing case pass on
-  freeze8.
+- Release 1.4's clean-checkout `make signoff` (K5), which must give
+  SIGNOFF PASS on `admission_bank` and `admission_bank_eco`. Until it runs,
+  the recorded sign-offs are release 1.3's, OPEN on mutants.
+- Revision 2, the metal-only fix of the `TIMEOUT` 0 rule with the spare
+  cells: only the RTL and bench patches in `eco/` exist, with the patched
+  bench passing on the patched RTL and each new case failing on the
+  unpatched RTL (`make fix-bench-quick`). The layout ECO, its sign-off
+  level, its documents and its review are not started.
 
-Watch items, not misses:
+Weaknesses and watch items, not misses:
 
+- Clock pin slew at TT on kit8 is 59.3 ps against 60 ps, at one flop of
+  lane 0's scan engine. The leaf drivers are sized on the installed
+  capacitance, and the ECO does not size the tree (run record, Release
+  1.3 clean-checkout sign-off).
+- The kit ECO's hold repair runs on placement estimates and adds buffers
+  that the extracted layout does not need (225 of kit8's 267), and it puts
+  a port buffer ahead of each of 84 input port delay cells.
+- The functional hold repair at global route still uses `BUFx2`, because
+  ORFS sets the don't-use list again there. The 15 ps functional margin
+  rests on freeze7's figures.
 - Review findings F2 (root and first spine repeater over the slew target
   on estimates, warned by the tree stage) and F3 (memory clock pins early
-  on estimates) stay (Design review, Release 1.1 clock tree, J4). The
-  routed clock pin slew at TT is 49.9 ps on freeze8, against 60 ps.
+  on estimates) stay (Design review, Release 1.1 clock tree, J4).
 - The kit update's runs freeze4 and kit4 were not rebuilt; their figures
   are release 1.0's records.
 
@@ -218,6 +219,8 @@ floorplan and scan check (and its failing case), and the four-state check.
 | `make model` | both Murphi models (rumur) |
 | `make model-faults` | each deliberate model fault must fail |
 | `make xcheck` | four-state Icarus check of the control outputs after reset |
+| `make fix-sources` | revision 2's RTL and bench: the patches in `eco/` applied to a copy in `build/fix/src` |
+| `make fix-bench-quick` | the patched bench's twelve runs on the patched RTL, in `build/fix/bench` |
 
 Stages rerun when the content of their inputs changes. `build/` holds every
 result and may be a link to another disk.
