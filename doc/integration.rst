@@ -240,6 +240,24 @@ dont_touch. Their outputs are open, and no spare flip-flop is on a scan
 chain. A fix connects a spare's inputs away from its tie net and its output
 to the logic, in the metal layers alone.
 
+Revisions
+---------
+
+Revision 2 is planned as a metal-only fix of the hand-off layout and is
+not built yet. For software it changes two things.
+
+- A ``TIMEOUT`` of 0 turns the migration timeout off, as 0 does in other
+  register maps. In revision 1 it aborts every migration at once. With
+  the timeout off, a migration that one hot queue starves stays in the
+  copy phase until software aborts it, so software that writes 0 must
+  watch ``STATUS`` and abort a migration that does not end.
+- ``ID`` reads 0x4142_0208 in revision 2 and 0x4142_0108 in revision 1
+  (8 pools). Software tells the revisions apart by bits 15:8.
+
+The base layers, pins, outline, timing views and clock latency of
+revision 1 hold for revision 2 as far as the fix leaves them. Its own
+views and figures will be given when it is built.
+
 Hand-off views
 --------------
 

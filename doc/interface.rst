@@ -302,7 +302,8 @@ All registers belong to ``clk_core`` and are reset by a core reset only.
    * - 0x0000
      - ``ID``
      - R
-     - 0x4142_0100 + ``POOLS``
+     - 0x4142_0100 + ``POOLS`` (revision 1), 0x4142_0200 + ``POOLS``
+       (revision 2)
      - identification and pool count
    * - 0x0001
      - ``CONTROL``
@@ -380,8 +381,10 @@ Register rules
     under Register port. Read them when no events run for an exact value.
   - ``CONTROL`` start is ignored unless the phase is idle; abort is ignored
     unless the phase is copy or replay. Both bits written together abort.
-  - ``TIMEOUT`` takes effect at the next start. A value of 0 aborts a
-    migration at once.
+  - ``TIMEOUT`` takes effect at the next start. In revision 1 a value of 0
+    aborts a migration at once. In revision 2 a value of 0 turns the
+    timeout off, so the migration ends only at a swap, a log overflow, a
+    software abort or a core reset.
 
 Migration
 ---------
@@ -416,12 +419,14 @@ in both sets.
 
 Abort
   A migration ends without a swap when a log append finds 256 deltas
-  pending (result 2), when it has run ``TIMEOUT`` cycles (result 3), or on
+  pending (result 2), when it has run ``TIMEOUT`` cycles (result 3, in
+  revision 2 only with a ``TIMEOUT`` other than 0), or on
   a software abort (result 4). The active set is unchanged, the shadow set
   is left as it is, and the drain phase follows. ``mig_abort`` rises.
   When causes meet in one cycle, the result is overflow before timeout
   before software abort. A migration that ends by timeout reads
-  ``MIG_CYCLES`` equal to ``TIMEOUT``, or 1 when ``TIMEOUT`` is 0.
+  ``MIG_CYCLES`` equal to ``TIMEOUT``, or 1 when ``TIMEOUT`` is 0 in
+  revision 1. ``MIG_CYCLES`` saturates at 65,535 in both revisions.
 
 Log entries
   Only changes of occupancy are logged, so a refund to an empty queue takes
@@ -603,13 +608,15 @@ Copy under traffic
 
 Expected length
   When neither lane takes an event from edge S - 2 on and ``TIMEOUT`` is
-  263 or more, a migration takes exactly 262 core cycles from edge S to the
-  swap (``MIG_CYCLES`` reads 262). With ``TIMEOUT`` at 262 or less it ends
-  by timeout. Under full uniform load on both lanes a migration takes about
-  300 to 400 core cycles and logs about 140 to 170 deltas per lane. One
-  queue that takes an event in every cycle keeps one bank busy and starves
-  the copy of the other queues in that bank, so such a migration ends by
-  timeout.
+  263 or more (or 0 in revision 2), a migration takes exactly 262 core
+  cycles from edge S to the swap (``MIG_CYCLES`` reads 262). With a
+  ``TIMEOUT`` of 262 or less it ends by timeout, except for 0 in revision
+  2. Under full uniform load on both lanes a migration takes about 300 to
+  400 core cycles and logs about 140 to 170 deltas per lane. One queue that
+  takes an event in every cycle keeps one bank busy and starves the copy of
+  the other queues in that bank, so such a migration ends by timeout. In
+  revision 2 with a ``TIMEOUT`` of 0 it stays in the copy phase until
+  software aborts it or a core reset ends it.
 
 Initialisation walk
   After a core reset the phase is 1 for 128 core cycles while every active
@@ -670,6 +677,29 @@ A reset of one domain alone follows these rules.
   ``mig_busy`` is 1 during the walk.
 - A ``clk_cfg`` reset has no effect on the events, the verdicts or a
   migration.
+
+Revisions
+---------
+
+Revision 1 is the design as handed off in release 1.3. Revision 2 is a
+metal-only fix of it, made with the spare cells, and changes two rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Revision 1
+     - Revision 2
+   * - ``TIMEOUT`` of 0
+     - aborts every migration at the first cycle (result 3,
+       ``MIG_CYCLES`` 1)
+     - turns the timeout off
+   * - ``ID`` bits 15:8
+     - 0x01
+     - 0x02
+
+Every other rule of this document holds for both revisions. Software tells
+them apart by ``ID`` bits 15:8.
 
 Scan
 ----
