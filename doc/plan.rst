@@ -1196,3 +1196,70 @@ extracted layout at the new capacitance, so the repair's 15 ps margin was
 not enough. The final stage of an ECO run therefore also swaps to SLVT the
 flip-flops of paths whose logic is SLVT already, and takes the swap back if
 hold suffers.
+
+Revision 2
+----------
+
+Revision 2 makes a ``TIMEOUT`` of 0 turn the migration timeout off and
+changes ``ID`` bits 15:8 to 0x02 (Admission bank interface, Revisions). It
+is a metal-only fix of the hand-off layout, run kit8, so the base layers
+stay as handed off. The RTL change is two lines, kept as a patch in
+``eco/``:
+
+.. code-block:: systemverilog
+
+   assign timed_out = timeout_held != '0 && cycles >= timeout_held;
+   localparam logic [31:0] ID_VALUE = 32'h4142_0200 | POOLS;
+
+The layout is changed by hand with the spare cells, by a script that finds
+its nets and cells by query. The mapping below was found on kit8's final
+database and checked against the cells' Liberty functions in a small
+simulation. It has not been routed or timed yet.
+
+Timeout
+  The 16 ``timeout_held`` flip-flops of the sequencer are ``SDFHx2`` with
+  only ``QN``, so each carries its bit inverted. Synthesis builds
+  ``timed_out`` as a majority carry chain over ``cycles`` and
+  ``timeout_held``, and its net has two loads: the ``NOR2`` that merges it
+  with the lanes' overflow into the finish term, and the ``NOR2`` that
+  gives a software abort its result only without a timeout. Both loads
+  move to ``timed_out AND (timeout_held != 0)``.
+
+  The zero test takes eight ``NAND2`` on pairs of ``QN`` (each output is 1
+  when either bit is set), four ``NOR2`` and two ``NAND2`` to merge them,
+  and one ``NOR2`` for ``held_zero``. The gate is ``NOR2(INV(timed_out),
+  held_zero)``. That is 17 cells, 15 of them in the zero test.
+
+ID
+  No tie cell holds the ``ID`` bits. Synthesis folded the constant into the
+  read multiplexer of ``rdata_hold[8]`` and ``rdata_hold[9]``, each through
+  one net that is fixed on a read of address 0. No net decodes address 0
+  alone, but two partial decodes exist (any of ``cfg_addr[15:3]``, any of
+  ``cfg_addr[2:0]``), so one ``NOR2`` gives the select. Bit 8 then takes
+  ``INV(NOR2(n8, select))`` and bit 9 ``NOR2(INV(n9), select)``, where n8
+  and n9 are the two folded nets. That is 5 cells.
+
+Spare cells used
+  22 cells (10 ``NAND2x1``, 9 ``NOR2x1``, 3 ``INVx2``) from groups 7, 8,
+  17 and 18 around the sequencer and group 9 beside the register port, all
+  within about 32 um of the gates that they feed. No spare flip-flop is
+  used, so the chains are unchanged. Each used input is taken off its
+  group's tie net, and the unused cells stay tied. The new nets come to
+  about 510 um by pin-to-pin estimate. Hold may take the ``BUFx2`` of each
+  group used.
+
+Masks
+  Every used spare needs new M1 to M3 wiring and vias, because its inputs
+  come off the tie net. The routes across the sequencer are expected on M3
+  to M5. M6 and M7 can stay unchanged if the fix is routed up to M5 and the
+  folded ``ID`` net keeps its M6 route. M8, M9 and their vias are not
+  touched. The masks changed are those of the fix's routed layout, and the
+  sign-off's ``frozen`` check names the layers that stay.
+
+Timing
+  The gate puts one ``INV``, one ``NOR2`` and about 30 um of wire on the
+  path from ``cycles`` through ``timed_out`` to the phase and the result,
+  inside the sequencer, where kit8's worst setup path starts
+  (``active_set``, +19.0 ps at SS). Setup is repaired by
+  wiring only, so this path is judged first. Every other net is held as
+  special wiring, and only the changed nets are routed.
