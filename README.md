@@ -159,8 +159,11 @@ Open:
 - Revision 2, the metal-only fix of the `TIMEOUT` 0 rule with the spare
   cells: only the RTL and bench patches in `eco/` exist, with the patched
   bench passing on the patched RTL and each new case failing on the
-  unpatched RTL (`make fix-bench-quick`). The layout ECO, its sign-off
-  level, its documents and its review are not started.
+  unpatched RTL (`make fix-bench-quick`). The interface and integration
+  notes state both revisions, and the plan's Revision 2 section gives a
+  mapping onto 22 spare cells found on kit8's database, not yet reviewed,
+  routed or timed. The layout ECO script, its sign-off level and its
+  record are not started.
 
 Weaknesses and watch items, not misses:
 
