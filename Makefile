@@ -77,4 +77,3 @@ include flow/kit_eco.mk
 include model/model.mk
 include flow/pictures.mk
 include flow/kit_update.mk
-include eco/fix.mk

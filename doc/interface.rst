@@ -463,12 +463,9 @@ Copy order
 
   1. Traffic. Every event that the lane took at edge e - 1 (charge or
      refund, admitted or not) uses the read port of its record's bank at
-     edge e, and that bank is busy. Nothing else makes a bank busy. The
-     queue of the event that the lane took at edge e - 4, if any, is held
-     off, unless that event was taken while the phase was 1.
-  2. Read. A bank is ready when it is not busy and has a candidate other
-     than the held-off queue. It is read at its first candidate, or at its
-     second when the first is the held-off queue. When both banks are ready,
+     edge e, and that bank is busy. Nothing else makes a bank busy.
+  2. Read. A bank is ready when it is not busy and has a candidate. It is
+     read at its first candidate. When both banks are ready,
      the bank with fewer copied rows is read, or on a tie the bank that the
      prefer flag names. Whenever both banks are ready, with a tie or not,
      the prefer flag then names the bank not read. When one bank is ready,
@@ -478,12 +475,13 @@ Copy order
   3. Search. Each bank chooses its candidates for edge e + 1. They are the
      first two rows, in the order c, c + 1, ..., 127, 0, ..., c - 1, where
      c is the cursor held before edge e, that were not copied before edge
-     e, leaving out the row of the held-off queue when it is in this bank
-     and, when the bank is not busy at edge e, its present candidates.
+     e, leaving out its present candidates when the bank is not busy at
+     edge e.
      When fewer rows qualify, the bank has fewer candidates.
-  4. Shadow. The record read at edge e is written into the shadow set under
-     the staging profile of its class, and its new split is added to the
-     shadow totals at edge e + 2. When an abort makes the phase 4 at edge e,
+  4. Shadow. The record read at edge e holds the change of every event
+     that the lane took up to edge e - 4, and of none taken later. It is
+     written into the shadow set under the staging profile of its class,
+     and its new split is added to the shadow totals at edge e + 2. When an abort makes the phase 4 at edge e,
      the record read at edge e is neither written nor added.
 
   So the first candidates are chosen at edge S + 2 and the first record is
@@ -593,13 +591,12 @@ Copy under traffic
   S - 2 on, so it has no closed form. A testbench predicts it by running the
   steps beside its own events. For any traffic the following holds.
 
-  - The queue of an event taken at edge t is never read at edge t + 1, nor
-    at edge t + 4 or t + 5 unless the event was taken while the phase was
-    1.
+  - The queue of an event taken at edge t is never read at edge t + 1,
+    since its bank is busy then. No other edge is closed to a queue.
   - The change made by an event taken at edge t is logged, and added to
     the shadow totals, exactly when the phase held after edge t + 3 is 2
     and its queue was read at edge t + 3 or earlier. A record read at edge
-    t + 6 or later already holds the change. When the phase held after edge
+    t + 4 or later holds the change. When the phase held after edge
     t + 3 is 3, the change is written straight into the shadow record and
     its totals. After an abort the shadow set takes no further change.
   - A lane reads nothing at an edge at which neither bank is ready, even
@@ -612,9 +609,14 @@ Expected length
   cycles from edge S to the swap (``MIG_CYCLES`` reads 262). With a
   ``TIMEOUT`` of 262 or less it ends by timeout, except for 0 in revision
   2. Under full uniform load on both lanes a migration takes about 300 to
-  400 core cycles and logs about 140 to 170 deltas per lane. One queue that
-  takes an event in every cycle keeps one bank busy and starves the copy of
-  the other queues in that bank, so such a migration ends by timeout. In
+  400 core cycles and logs about 140 to 170 deltas per lane. Only events
+  that take one bank of a lane at every edge can keep a row from being
+  copied. One queue with an event in every cycle does so for the other
+  queues of its bank, so such a migration ends by timeout, and events that
+  take one bank in every cycle hold back the replay of that bank's logged
+  changes in the same way. Any other load only lengthens the copy: three
+  events to one queue in every six or seven cycles give a swap after 262
+  to 275 cycles. In
   revision 2 with a ``TIMEOUT`` of 0 it stays in the copy phase until
   software aborts it or a core reset ends it.
 

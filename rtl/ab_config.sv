@@ -252,23 +252,32 @@ module ab_config
 
   assign send = hold_count == '0 && (resend || current_status != status_word);
 
+  // The word has no reset, so that it changes only together with a flip of
+  // the toggle: a reset that finds the toggle at 1 flips it with the word
+  // unchanged. The hold count restarts in reset, so that the first send
+  // after a reset follows the last flip by STATUS_HOLD cycles or more, and
+  // the resend then sends the word of the new state.
   always_ff @(posedge clk) begin
     if (rst) begin
-      status_word <= '0;
       status_toggle <= 1'b0;
-      hold_count <= '0;
+      hold_count <= HOLD_W'(STATUS_HOLD - 1);
       resend <= 1'b1;
       cfg_ready_seen <= 1'b0;
     end else begin
       cfg_ready_seen <= cfg_ready_sync;
       resend <= (resend && !send) || (cfg_ready_sync && !cfg_ready_seen);
       if (send) begin
-        status_word <= current_status;
         status_toggle <= !status_toggle;
         hold_count <= HOLD_W'(STATUS_HOLD - 1);
       end else if (hold_count != '0) begin
         hold_count <= hold_count - 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && send) begin
+      status_word <= current_status;
     end
   end
 

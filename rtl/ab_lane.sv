@@ -42,9 +42,10 @@ module ab_lane
   output logic [QUEUE_W-1:0] cq_queue,
   input  logic cq_copied,
 
-  // QUEUES THE SCAN MUST NOT READ (S4 AND S5)
-  output logic [1:0] block_valid,
-  output logic [QUEUE_W-1:0] block_queue [2],
+  // CHANGES NOT YET IN THE RECORD MEMORY (S5, THEN COMMIT), FOR THE SCAN
+  output logic [1:0] fw_valid,
+  output logic [QUEUE_W-1:0] fw_queue [2],
+  output logic [OCC_W-1:0] fw_occ [2],
 
   // COMMIT, REGISTERED IN S5, TAKES EFFECT AT THE NEXT EDGE
   output logic wo_valid,                          // own set write, occupancy only
@@ -550,11 +551,17 @@ module ab_lane
     retire_profile <= commit_profile;
   end
 
-  // SCAN HOLD-OFF
-  assign block_valid[0] = s4_valid & ~s4_init;
-  assign block_queue[0] = s4_queue;
-  assign block_valid[1] = s5_valid & ~s5_init;
-  assign block_queue[1] = s5_queue;
+  // IN-FLIGHT OCCUPANCIES FOR THE SCAN
+  // A record that the scan reads at edge k misses the writes that land at
+  // edges k and k + 1, those of the events now in S5 and in commit while
+  // its word is read out. Both events sampled their copied bit before edge
+  // k and are not logged, so the scan takes their occupancy instead.
+  assign fw_valid[0] = s5_valid & ~s5_init;
+  assign fw_queue[0] = s5_queue;
+  assign fw_occ[0] = s5_occupancy;
+  assign fw_valid[1] = commit_valid & ~commit_init;
+  assign fw_queue[1] = commit_queue;
+  assign fw_occ[1] = commit_occupancy;
 
   // The gated stages take their synchronous reset only on clock edges, so a
   // reset keeps the gate open. Retire needs no valid of its own because its

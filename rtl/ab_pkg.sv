@@ -69,6 +69,6 @@ package ab_pkg;
   localparam logic [15:0] ADDR_MIG_CYCLES = 16'h0006;
   localparam logic [15:0] ADDR_STAGING = 16'h0010;     // 0x0010 to 0x0017, one a class
   localparam logic [7:0] ADDR_POOL_PAGE = 8'h01;       // 0x01ss: {set, pool[4:0], field[1:0]}
-  localparam logic [31:0] ID_VALUE = 32'h4142_0100 | POOLS;
+  localparam logic [31:0] ID_VALUE = 32'h4142_0200 | POOLS;
 
 endpackage

@@ -13,8 +13,11 @@ module ab_scan
   // LANE USE OF THE ACTIVE READ PORT IN THIS CYCLE
   input  logic lane_rd_valid,
   input  logic lane_rd_bank,
-  input  logic [1:0] block_valid,
-  input  logic [QUEUE_W-1:0] block_queue [2],
+
+  // LANE CHANGES NOT YET IN THE RECORD MEMORY (S5, THEN COMMIT)
+  input  logic [1:0] fw_valid,
+  input  logic [QUEUE_W-1:0] fw_queue [2],
+  input  logic [OCC_W-1:0] fw_occ [2],
 
   // ACTIVE READ
   output logic sc_rd_valid,
@@ -72,13 +75,13 @@ module ab_scan
 
   // ROW SEARCH
   // The search runs a cycle ahead of the read and keeps the first two
-  // uncopied rows at or after the cursor, wrapping round. It leaves out the
-  // queue now in S4, which will be in S5 at the next edge, and both present
-  // candidates whenever their bank's port is free, which covers the row read
-  // at this edge without waiting for the read decision. The queue that will
-  // be in S4 is checked against the first candidate in the read cycle, and
-  // the second is read if they match. So a read never meets a held-off queue,
-  // and a periodic load cannot keep every candidate blocked.
+  // uncopied rows at or after the cursor, wrapping round. It leaves out both
+  // present candidates whenever their bank's port is free, which covers the
+  // row read at this edge without waiting for the read decision. The first
+  // candidate is read. No queue is held off: the lane's changes that the
+  // memory does not yet hold are taken with the word (see TRANSFORMED
+  // RECORD), so only a bank whose port the lane takes at every edge can keep
+  // a row from being copied.
   localparam int SPAN = 2 * ROWS;                 // rows ahead, then rows behind the cursor
   localparam int SPAN_W = ROW_W + 1;
 
@@ -122,8 +125,6 @@ module ab_scan
   logic copying;
   logic [1:0] candidate_valid [2];
   logic [ROW_W-1:0] candidate_row [2][2];
-  logic [QUEUE_W-1:0] first_queue [2];
-  logic [1:0] first_held;
   logic [ROW_W-1:0] row [2];
   logic [1:0] readable;
   logic [1:0] port_free;
@@ -136,15 +137,8 @@ module ab_scan
   // READ CYCLE
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      first_queue[b] = {candidate_row[b][0], 1'(b) ^ candidate_row[b][0][2]};
-      first_held[b] = block_valid[0] && block_queue[0] == first_queue[b];
-      if (candidate_valid[b][0] && !first_held[b]) begin
-        row[b] = candidate_row[b][0];
-        readable[b] = copying;
-      end else begin
-        row[b] = candidate_row[b][1];
-        readable[b] = copying && candidate_valid[b][1];
-      end
+      row[b] = candidate_row[b][0];
+      readable[b] = copying && candidate_valid[b][0];
       port_free[b] = !(lane_rd_valid && lane_rd_bank == 1'(b));
     end
   end
@@ -167,9 +161,6 @@ module ab_scan
         if (candidate_valid[b][1]) begin
           open_rows[b][candidate_row[b][1]] = 1'b0;
         end
-      end
-      if (block_valid[0] && (block_queue[0][0] ^ block_queue[0][3]) == 1'(b)) begin
-        open_rows[b][block_queue[0][QUEUE_W-1:1]] = 1'b0;
       end
       for (int r = 0; r < ROWS; r++) begin
         ahead[b][r] = ROW_W'(r) >= cursor[b];
@@ -285,8 +276,15 @@ module ab_scan
   end
 
   // TRANSFORMED RECORD AND ITS NEW SPLIT
+  // A row read at edge k misses the lane's writes that land at edges k and
+  // k + 1. Those events are in S5 and in commit of the lane while the word
+  // is read out, and the occupancy is taken from the younger that matches.
+  // They sampled their copied bit before edge k, so they are not logged, and
+  // every event is either wholly in the copy or wholly in the log.
   logic [63:0] word;
   logic [2:0] rd_class;
+  logic [QUEUE_W-1:0] rd_queue;
+  logic [1:0] take_lane;
   profile_t rd_profile;
   logic [OCC_W-1:0] occupancy;
   logic below_minimum;
@@ -298,8 +296,13 @@ module ab_scan
       word = rd_bank ? word_a1 : word_a0;
     end
     rd_class = {rd_row[1:0], rd_bank ^ rd_row[2]};
+    rd_queue = {rd_row, rd_bank ^ rd_row[2]};
     rd_profile = staging[rd_class];
-    occupancy = word[REC_OCC_LSB +: OCC_W];
+    take_lane[0] = fw_valid[0] && fw_queue[0] == rd_queue;
+    take_lane[1] = fw_valid[1] && fw_queue[1] == rd_queue && !take_lane[0];
+    occupancy = ({OCC_W{take_lane[0]}} & fw_occ[0])
+              | ({OCC_W{take_lane[1]}} & fw_occ[1])
+              | ({OCC_W{take_lane == 2'b00}} & word[REC_OCC_LSB +: OCC_W]);
     below_minimum = occupancy < rd_profile.minimum;
   end
 

@@ -43,7 +43,8 @@ module ab_sequencer
   result_t cause;
   logic timed_out;
 
-  assign timed_out = cycles >= timeout_held;
+  // A TIMEOUT of 0 turns the timeout off.
+  assign timed_out = timeout_held != '0 && cycles >= timeout_held;
 
   always_comb begin
     phase_next = phase;

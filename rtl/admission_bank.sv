@@ -142,8 +142,9 @@ module admission_bank
     logic [63:0] word_b1;
     logic [QUEUE_W-1:0] cq_queue;
     logic cq_copied;
-    logic [1:0] block_valid;
-    logic [QUEUE_W-1:0] block_queue [2];
+    logic [1:0] fw_valid;
+    logic [QUEUE_W-1:0] fw_queue [2];
+    logic [OCC_W-1:0] fw_occ [2];
     logic wo_valid;
     logic wo_set;
     logic wm_valid;
@@ -217,8 +218,9 @@ module admission_bank
       .fs_free(fs_free[lane]),
       .cq_queue(cq_queue),
       .cq_copied(cq_copied),
-      .block_valid(block_valid),
-      .block_queue(block_queue),
+      .fw_valid(fw_valid),
+      .fw_queue(fw_queue),
+      .fw_occ(fw_occ),
       .wo_valid(wo_valid),
       .wo_set(wo_set),
       .wm_valid(wm_valid),
@@ -282,8 +284,9 @@ module admission_bank
       .staging(staging),
       .lane_rd_valid(rd_valid),
       .lane_rd_bank(rd_bank),
-      .block_valid(block_valid),
-      .block_queue(block_queue),
+      .fw_valid(fw_valid),
+      .fw_queue(fw_queue),
+      .fw_occ(fw_occ),
       .sc_rd_valid(sc_rd_valid),
       .sc_rd_bank(sc_rd_bank),
       .sc_rd_row(sc_rd_row),

@@ -61,7 +61,7 @@ reason = "the core holds the read word from before it raises the acknowledge; th
 scheme = "qualified"
 from = ["u_config.status_word"]
 to = ["u_cfg_port.mig_abort", "u_cfg_port.mig_busy", "u_cfg_port.mig_done"]
-reason = "the core holds the status word from before it flips the status toggle; the clk_cfg side loads mig_busy, mig_done and mig_abort only on a synchronised flip (plan, Crossings)"
+reason = "the core changes the status word only at an edge at which it flips the status toggle, a core reset included, and then holds both for 32 core cycles; the clk_cfg side loads mig_busy, mig_done and mig_abort only on a synchronised flip, at its third clk_cfg edge after it, within that hold at 85 to 100 MHz (plan, Crossings)"
 
 # REGISTER PORT BITS THAT NO REGISTER USES
 [[allow]]

@@ -67,6 +67,9 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]
+corner = "SS"                      # every target at SS, 0.63 V, 100 C: the IR-drop limit too
+
 [power.macro_mw]
 fakeregfile_128x64 = 2.0
 
