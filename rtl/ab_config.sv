@@ -281,4 +281,27 @@ module ab_config
     end
   end
 
+`ifndef SYNTHESIS
+  // STATUS WORD CHECK
+  // A change of the word without a flip could be loaded by the clk_cfg side
+  // while it settles. The check starts at the first reset, since the word
+  // has no reset value.
+  logic check_armed;
+  logic [2:0] word_before;
+  logic toggle_before;
+
+  initial check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    word_before <= status_word;
+    toggle_before <= status_toggle;
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+    if (check_armed) begin
+      status_word_with_flip: assert (status_word == word_before || status_toggle != toggle_before);
+    end
+  end
+`endif
+
 endmodule

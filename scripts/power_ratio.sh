@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 for file in "$netlist" "$database" "$spef"; do
   [ -r "$file" ] || { echo "power_ratio: cannot read $file" >&2; exit 1; }
 done
-[ -n "${TT_LIB_FILES:-}" ] || { echo "power_ratio: TT_LIB_FILES is not set" >&2; exit 1; }
+[ -n "${SS_LIB_FILES:-}" ] || { echo "power_ratio: SS_LIB_FILES is not set" >&2; exit 1; }
 mkdir -p "$work"
 
 # BENCH ON THE NETLIST

@@ -47,13 +47,14 @@ if {![info exists ::env(POWER_VCD)]} {
   }
   set ratio [expr {100.0 * $idle / $full}]
   set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-  puts [format "%s idle %.4f mW, workload %.4f mW of standard cells, ratio %.1f %% (limit %.0f %%)" \
+  puts [format "%s idle %.4f mW, workload %.4f mW of standard cells at SS, ratio %.1f %% (limit %.0f %%)" \
     $verdict $idle $full $ratio $limit]
   exit [expr {$verdict eq "FAIL"}]
 }
 
 # ONE ACTIVITY FILE
-foreach lib [setting TT_LIB_FILES] {
+# The ratio is judged at SS, 0.63 V, 100 C, where leakage is highest.
+foreach lib [setting SS_LIB_FILES] {
   read_liberty [need_file $lib]
 }
 read_db [need_file [setting POWER_ODB]]

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Usage: run.sh FINAL_ODB SPEF POWER_WORK_DIR SCRATCH_DIR
 # The workload's own activity stands in for the idle one, which gives a
-# ratio of 100 % and must fail. Needs TT_LIB_FILES.
+# ratio of 100 % and must fail. Needs SS_LIB_FILES.
 set -u
 odb=$1
 spef=$2
