@@ -50,8 +50,8 @@ described in Migration protocol model.
        replayed to 50, but the shadow used total misses the 20.
      - serious
      - The log append and the shadow delta come from one sample of
-       ``copied`` at edge 4, and the scan never reads a queue that is in S4
-       or S5 (see R16).
+       ``copied`` at edge 4, and a scan read of a queue that is in S5 or
+       commit takes its occupancy from the lane (see R16).
      - ``model/lane_pipeline.m`` (a scan read in every cycle of an event in
        flight), ``test=replay`` (charges aimed at the queue under the
        scan cursor, both sets' totals checked against the records after
@@ -181,11 +181,13 @@ described in Migration protocol model.
        retire keeps the scan off that queue in every cycle, so the copy
        never ends and the migration times out.
      - minor
-     - The hold-off covers only S4 and S5, and both copy decisions come
-       from one sample at edge 4 (Admission bank plan, Copy point). The
-       queue is then held off two cycles in seven.
+     - No queue is held off. The scan takes the occupancy of the events in
+       S5 and commit of its lane, whose writes the word read misses, and
+       both copy decisions come from one sample at edge 4 (Admission bank
+       plan, Copy point). Only a bank that is busy at every edge can keep a
+       row from being copied (see S1).
      - ``test=starve`` (a queue charged every seven cycles during copy
-       swaps), ``model/lane_pipeline.m``
+       swaps), the steady-flow cases of S1, ``model/lane_pipeline.m``
 
 The other runs cover no single row. ``test=random`` mixes charges,
 refunds, register access and migrations, ``test=idle`` gives the idle

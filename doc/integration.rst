@@ -5,7 +5,7 @@ The admission bank is a hard block with one copy in each traffic-manager
 pipe, eight in the switch. It takes two lanes of events and returns their
 verdicts on its west edge at 850 MHz, and has its register port, migration
 status and scan ports on its south edge. It contains ten 128 x 64 register
-file macros, and its die is 170.64 x 123.12 um (Admission bank plan,
+file macros, and its die is 172.368 x 123.12 um (Admission bank plan,
 Outline). The LEF gives the final outline. Ports and registers are
 specified in Admission bank interface.
 
@@ -24,9 +24,12 @@ Clocks
      - 100 MHz
      - events, verdicts, memories and all core state
    * - ``clk_cfg``
-     - 100 MHz
+     - 85 to 100 MHz
      - 100 MHz
      - register port and migration status, asynchronous to ``clk_core``
+
+Below 85 MHz the migration status word can change while the ``clk_cfg``
+side loads it (Admission bank plan, Clocks and resets).
 
 Both clocks carry 35 ps of setup and 8 ps of hold uncertainty in the block's
 constraints, which must cover the jitter of their sources. The block has its
@@ -81,7 +84,7 @@ Resets
      - low
      - 4 ``clk_cfg`` cycles and 8 ``clk_core`` cycles
      - core state, pipelines, pool file, migration, then the
-       initialisation walk runs for 128 core cycles
+       initialisation walk runs for 130 core cycles
    * - ``rst_cfg_n``
      - low
      - 4 ``clk_cfg`` cycles and 8 ``clk_core`` cycles
@@ -93,7 +96,9 @@ Resets
 - Either reset may be applied alone. A transfer on the register port takes
   effect once its request has passed the core's synchroniser, whatever
   reset follows, so software reads back its last write after a reset of
-  either domain. After a core reset a pending access completes and may be
+  either domain, except a ``STAGING`` or ``CONTROL`` write presented again
+  after a core reset, which lands in the initialisation walk and is refused
+  or ignored. After a core reset a pending access completes and may be
   done twice.
 - Charges during the initialisation walk are dropped and refunds ignored.
   ``mig_busy`` is 1 until the walk ends.
@@ -191,8 +196,11 @@ The register port is a four-phase request and acknowledge port on
   ``clk_cfg`` cycles.
 - Inputs and outputs have 4 ns each way on ``clk_cfg``.
 
-``mig_busy``, ``mig_done`` and ``mig_abort`` are ``clk_cfg`` registers and
-follow the core's state about three ``clk_cfg`` cycles late.
+``mig_busy``, ``mig_done`` and ``mig_abort`` are ``clk_cfg`` registers. The
+core sends a change of its state one core cycle after it, at most once in
+32 core cycles, so a change that follows the last one sent by less than 32
+core cycles is sent 32 core cycles after it. ``mig_*`` take the word at the
+third ``clk_cfg`` edge after the send.
 
 Power
 -----
@@ -203,8 +211,8 @@ its grid to them from above. M1 to M7 carry the block's signals and M8 and
 M9 its mesh, so no layer is left for top-level signals over the block.
 
 The block's static drop, from its M9 pins to any cell, is at most 2.5% of
-the supply on each rail. It is judged at TT (0.7 V, so 17.5 mV) at the power
-of the workload run, with 2 mW for each memory. The drop of the chip's grid
+the supply on each rail. It is judged at SS (0.63 V, 100 C, so 15.75 mV)
+at the power of the workload run, with 2 mW for each memory. The drop of the chip's grid
 down to the M9 pins adds to it, and the top must budget that share out of
 the chip's own limit.
 

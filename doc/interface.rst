@@ -67,7 +67,7 @@ Ports
      - in
      - 1
      - 
-     - Register port clock, 100 MHz, asynchronous to ``clk_core``
+     - Register port clock, 85 to 100 MHz, asynchronous to ``clk_core``
    * - ``rst_cfg_n``
      - in
      - 1
@@ -276,8 +276,9 @@ Access timing
   the value after the 11th or 12th edge in simulation (13th in silicon at
   the latest), a read of any other register the value after the 12th or
   13th edge (14th), and a ``CONTROL`` write changes the phase at the 13th
-  or 14th edge (15th). At another ``clk_cfg`` frequency the edges after
-  edge k are the same, and only the position of edge k moves.
+  or 14th edge (15th). At another ``clk_cfg`` frequency from 85 to
+  100 MHz the edges after edge k are the same, and only the position of
+  edge k moves.
 
   The table holds when edge c is at least the fourth ``clk_cfg`` edge after
   both reset pins are high. A request that is raised earlier, or held
@@ -315,7 +316,8 @@ All registers belong to ``clk_core`` and are reset by a core reset only.
      - R
      - see text
      - bits 2:0 phase, bit 3 active set (0 is A), bit 4 initialisation
-       done, bits 7:5 result of the last migration, bit 8 busy
+       done, bits 7:5 result of the last migration (0 from a start until
+       the migration ends), bit 8 busy
    * - 0x0003
      - ``TIMEOUT``
      - RW
@@ -327,19 +329,22 @@ All registers belong to ``clk_core`` and are reset by a core reset only.
      - 0
      - bit 0 lane 0 refund underflow, bit 1 lane 1 refund underflow,
        bit 2 write refused; each bit is cleared by writing 1 to it, and an
-       error in the cycle of the clear keeps the bit set
+       error in the cycle of the clear keeps the bit set. A refund taken at
+       edge t sets its underflow bit at edge t + 5
    * - 0x0005
      - ``LOG_HIGH``
      - R
      - 0
      - bits 8:0 lane 0, bits 24:16 lane 1: most deltas pending in each
-       log during the last migration (0 to 256)
+       log during the last migration (0 to 256); cleared at edge S + 1 and
+       follows the log during a migration
    * - 0x0006
      - ``MIG_CYCLES``
      - R
      - 0
      - bits 15:0 core cycles of the last migration, from the start to the
-       swap or the abort, saturating at 65535
+       swap or the abort, saturating at 65535; keeps the previous figure
+       until the swap or abort edge
    * - 0x0010 + k
      - ``STAGING[k]``
      - RW
@@ -398,10 +403,12 @@ further action.
 2. Copy. Every record of the active set is copied into the shadow set under
    the staging profile of its class, with its occupancy. Its new split is
    added to the shadow totals. Charges and refunds that change a queue after
-   its copy are logged and also added to the shadow totals.
-3. Replay. The logged changes are applied to the shadow records. From the
-   start of this phase every change is also written straight into the shadow
-   record.
+   its copy are logged and also added to the shadow totals. The replay
+   applies the logged changes to the shadow records from the first one on,
+   during the copy too. A delta is pending from its append until the replay
+   takes it.
+3. Replay. The replay applies the deltas still pending. From the start of
+   this phase every change is also written straight into the shadow record.
 4. Swap. In one cycle the shadow set becomes active. From then on every
    charge is judged by the new profile and the other set's limits.
 5. Drain. For 8 core cycles the events already in flight finish; the phase
@@ -415,16 +422,20 @@ which the set changes is the swap edge, which software learns only through
 
 At the swap both sets are exact: each shadow total equals the sum over its
 queues of the new split of their occupancy, and each occupancy is the same
-in both sets.
+in both sets. After the swap, the totals of the set that was active take
+the changes of the events that it judged, and then hold until the next start
+clears them.
 
 Abort
   A migration ends without a swap when a log append finds 256 deltas
-  pending (result 2), when it has run ``TIMEOUT`` cycles (result 3, in
+  pending (result 2; an overflow by an event taken at edge t aborts the
+  migration at edge t + 6), when it has run ``TIMEOUT`` cycles (result 3, in
   revision 2 only with a ``TIMEOUT`` other than 0), or on
   a software abort (result 4). The active set is unchanged, the shadow set
   is left as it is, and the drain phase follows. ``mig_abort`` rises.
   When causes meet in one cycle, the result is overflow before timeout
-  before software abort. A migration that ends by timeout reads
+  before software abort. An abort cause at the swap edge wins, and no swap
+  is made. A migration that ends by timeout reads
   ``MIG_CYCLES`` equal to ``TIMEOUT``, or 1 when ``TIMEOUT`` is 0 in
   revision 1. ``MIG_CYCLES`` saturates at 65,535 in both revisions.
 
@@ -598,7 +609,10 @@ Copy under traffic
     and its queue was read at edge t + 3 or earlier. A record read at edge
     t + 4 or later holds the change. When the phase held after edge
     t + 3 is 3, the change is written straight into the shadow record and
-    its totals. After an abort the shadow set takes no further change.
+    its totals. After an abort the shadow set takes only two more changes:
+    the split of a record read at the edge before the abort edge is added
+    at the edge after it, and the change whose append overflows the log is
+    added to the shadow totals without being logged.
   - A lane reads nothing at an edge at which neither bank is ready, even
     when rows are left, for example when one bank is busy and the other has
     no candidate.
@@ -621,10 +635,11 @@ Expected length
   software aborts it or a core reset ends it.
 
 Initialisation walk
-  After a core reset the phase is 1 for 128 core cycles while every active
+  After a core reset the phase is 1 for 130 core cycles while every active
   record is set to occupancy 0 and the staging profile (reset value 0: pool
-  0, shift 0, minimum 0). Charges taken during the walk are dropped and
-  refunds ignored. ``STATUS`` bit 4 rises when it ends, and ``mig_busy``
+  0, shift 0, minimum 0). In a simulation without delays the phase is 1
+  from the third ``clk_core`` edge after ``rst_core_n`` rises and 0 from the
+  133rd. Charges taken during the walk are dropped and refunds ignored. ``STATUS`` bit 4 rises when it ends, and ``mig_busy``
   is 1 during it. After a core reset the active set is A, and every limit
   and total is 0.
 
@@ -632,9 +647,14 @@ Migration status
 ----------------
 
 ``mig_busy``, ``mig_done`` and ``mig_abort`` are registers on ``clk_cfg``
-that follow the core's status with a delay of about three ``clk_cfg``
-cycles. ``mig_done`` and ``mig_abort`` keep the result of the last
-migration until the next start, and both are 0 after a core reset.
+that follow the core's status. The core sends a change of its status one
+core cycle after it, at most once in 32 core cycles, so a change that
+follows the last one sent by less than 32 core cycles is sent 32 core
+cycles after it. ``mig_*`` take the word at the third ``clk_cfg`` edge
+after the send. ``mig_done`` and ``mig_abort`` keep the result of the last
+migration until the next start. After a core reset the core sends its
+status 32 core cycles after it leaves reset, and until then ``mig_*`` keep
+the word sent before the reset.
 
 Resets
 ------
@@ -665,7 +685,9 @@ A reset of one domain alone follows these rules.
 
 - A transfer takes effect once its request has passed the ``clk_core``
   synchroniser, whatever reset follows. Software reads back after either
-  reset.
+  reset, except a ``STAGING`` or ``CONTROL`` write presented again after a
+  core reset, which lands in the initialisation walk and is refused or
+  ignored.
 - While the ``clk_cfg`` side is in reset, ``cfg_ack`` is 0 and no request
   reaches the core.
 - While the core is in reset, a pending request waits. When the core leaves
@@ -683,8 +705,8 @@ A reset of one domain alone follows these rules.
 Revisions
 ---------
 
-Revision 1 is the design as handed off in release 1.3. Revision 2 is a
-metal-only fix of it, made with the spare cells, and changes two rules.
+Revision 1 is the design as handed off in release 1.3. Revision 2 is the
+design of release 1.5, laid out anew, and differs in these rules.
 
 .. list-table::
    :header-rows: 1
@@ -699,6 +721,13 @@ metal-only fix of it, made with the spare cells, and changes two rules.
    * - ``ID`` bits 15:8
      - 0x01
      - 0x02
+   * - Copy under traffic
+     - the queue of an event taken at edge e - 4 is held off at edge e, so
+       three events to one queue in every six or seven cycles stop the copy
+     - no queue is held off (Copy order)
+   * - Status word in a core reset
+     - cleared, with or without a flip of the toggle
+     - kept, and sent again 32 core cycles after the core leaves reset
 
 Every other rule of this document holds for both revisions. Software tells
 them apart by ``ID`` bits 15:8.

@@ -321,16 +321,19 @@ Copy point
 
 The scan engine reads an active record at some edge k and sets
 ``copied[q]`` at the same edge k. An event whose write lands at edge w
-samples ``copied[q]`` as it stands at edge 4 of the event (w - 2). The
-snapshot at k includes the write at w exactly when w < k, and the event is
-logged exactly when k <= w - 2. The scan engine therefore never issues a
-read for a queue that is in S4 or S5 of its lane (k = w - 1 or k = w). Both
-decisions then come from one sample, and an event is either wholly in the
-copy or wholly in the log.
+samples ``copied[q]`` as it stands at edge 4 of the event (w - 2), and is
+logged exactly when k <= w - 2. The word read at k holds the writes that
+landed before k, so it misses those at k and k + 1, the events that are in
+S5 and in commit while the word is read out. The scan takes the occupancy
+of the younger of those two that matches its queue in place of the word's.
+The copy then holds every event with w <= k + 1, which are exactly the
+events that are not logged, and each event is either wholly in the copy or
+wholly in the log.
 
-This is narrower than holding off a queue with any event in flight, which a
-queue with an event every seven cycles would block for ever. Here such a
-queue is blocked two cycles in seven.
+No queue is held off, so the scan can read any row at any edge at which its
+bank's read port is free. Only events that take one bank at every edge can
+keep a row of that bank from being copied. Three events to one queue in
+every six or seven cycles lengthen the copy by at most a few cycles.
 
 Copy ends at the edge after the last shadow write of both lanes' scans. An
 event that samples the end at its edge 4 makes a direct write instead of an
@@ -517,6 +520,27 @@ core out of reset. A request that is up across a core reset is therefore
 withdrawn and presented again when the core leaves reset. The core never
 waits for a ``cfg_req`` that the requester holds high, and an access that
 it had done before its reset is then done a second time.
+
+Status timing. The core changes its status word only at an edge at which it
+flips the toggle, and then holds both for 32 core cycles (37.6 ns). The
+status word has no reset, and a core reset restarts the hold count, so a
+reset just after a flip leaves the word as it is. The ``clk_cfg`` side loads
+``mig_*`` at the third ``clk_cfg`` edge after the flip, up to three
+``clk_cfg`` periods later. These set the range of ``clk_cfg``.
+
+- Three periods must end within the 37.6 ns hold, less the synchroniser's
+  setup, so below about 82 MHz the word can change while it is loaded.
+- Two flips 32 core cycles apart must fall in different ``clk_cfg``
+  periods, so below about 27 MHz a status change can be lost.
+- After a core reset the word is sent 32 core cycles after the core leaves
+  reset, about 41 ns after the pin rises, and loaded within three periods.
+  After a ``clk_cfg`` reset the core sees the ready flag about four periods
+  after the pin rises and sends within 36 core cycles (42.3 ns), and the
+  word is loaded within three more periods. Both come within 13 ``clk_cfg``
+  cycles up to about 140 MHz.
+
+The constraints time ``clk_cfg`` at 100 MHz, so the interface states 85 to
+100 MHz.
 
 Clock tree
 ----------
@@ -1071,24 +1095,27 @@ Power grid
 - M5 vertical and M6 horizontal straps over the core. Over the macros only
   M5 runs, and it lands on the memory's M4 supply stripes, with at least two
   straps of each net across every memory.
-- Via stacks from M6 through M7 to M8. M7 has no straps and stays a signal
-  layer.
+- M7 straps every 10.8 um (0.544 um wide), joined to M6 and M8 by via
+  stacks. The tracks between them carry signals.
 - An M8 horizontal and M9 vertical mesh over the whole block. The M9 straps
   are the block's VDD and VSS pins.
 
-The static drop is judged at TT (0.7 V), where 2.5% of the supply is
-17.5 mV on each rail. Each memory is taken at 2 mW, which is 2.9 mA, and
+The static drop is judged at SS (0.63 V, 100 C), where 2.5% of the supply
+is 15.75 mV on each rail. Each memory is taken at 2 mW, which is 2.9 mA, and
 28.6 mA for the ten. Because the M9 pins cover the block, no cell is far
 from a feed point, and we plan the drop as about 3 mV in the M8 and M9
-mesh, 6 mV in the M5 and M6 straps and their stacks, and 8.5 mV in the
+mesh, 6 mV in the M5 and M6 straps and their stacks, and 6.75 mV in the
 rails. The cells' share comes from the workload run.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d8f3376``, the freeze candidate of run
-freeze1. A later change to the RTL needs a reason from a report, a review
-finding or a failing test.
+The RTL of releases 1.0 to 1.4 was frozen at commit ``d8f3376``, the
+freeze candidate of run freeze1. Release 1.5 is a new freeze at commit
+``9107c1e``: it carries revision 2's two rules and mends the copy's
+starvation by a steady flow and the status word's change in a core reset
+(Design review, Release 1.5). A later change to the RTL needs a reason
+from a report, a review finding or a failing test.
 
 Kit update ECO
 --------------
@@ -1201,65 +1228,11 @@ Revision 2
 ----------
 
 Revision 2 makes a ``TIMEOUT`` of 0 turn the migration timeout off and
-changes ``ID`` bits 15:8 to 0x02 (Admission bank interface, Revisions). It
-is a metal-only fix of the hand-off layout, run kit8, so the base layers
-stay as handed off. The RTL change is two lines, kept as a patch in
-``eco/``:
-
-.. code-block:: systemverilog
-
-   assign timed_out = timeout_held != '0 && cycles >= timeout_held;
-   localparam logic [31:0] ID_VALUE = 32'h4142_0200 | POOLS;
-
-The layout is changed by hand with the spare cells, by a script that finds
-its nets and cells by query. The mapping below was found on kit8's final
-database and checked against the cells' Liberty functions in a small
-simulation. It has not been routed or timed yet.
-
-Timeout
-  The 16 ``timeout_held`` flip-flops of the sequencer are ``SDFHx2`` with
-  only ``QN``, so each carries its bit inverted. Synthesis builds
-  ``timed_out`` as a majority carry chain over ``cycles`` and
-  ``timeout_held``, and its net has two loads: the ``NOR2`` that merges it
-  with the lanes' overflow into the finish term, and the ``NOR2`` that
-  gives a software abort its result only without a timeout. Both loads
-  move to ``timed_out AND (timeout_held != 0)``.
-
-  The zero test takes eight ``NAND2`` on pairs of ``QN`` (each output is 1
-  when either bit is set), four ``NOR2`` and two ``NAND2`` to merge them,
-  and one ``NOR2`` for ``held_zero``. The gate is ``NOR2(INV(timed_out),
-  held_zero)``. That is 17 cells, 15 of them in the zero test.
-
-ID
-  No tie cell holds the ``ID`` bits. Synthesis folded the constant into the
-  read multiplexer of ``rdata_hold[8]`` and ``rdata_hold[9]``, each through
-  one net that is fixed on a read of address 0. No net decodes address 0
-  alone, but two partial decodes exist (any of ``cfg_addr[15:3]``, any of
-  ``cfg_addr[2:0]``), so one ``NOR2`` gives the select. Bit 8 then takes
-  ``INV(NOR2(n8, select))`` and bit 9 ``NOR2(INV(n9), select)``, where n8
-  and n9 are the two folded nets. That is 5 cells.
-
-Spare cells used
-  22 cells (10 ``NAND2x1``, 9 ``NOR2x1``, 3 ``INVx2``) from groups 7, 8,
-  17 and 18 around the sequencer and group 9 beside the register port, all
-  within about 32 um of the gates that they feed. No spare flip-flop is
-  used, so the chains are unchanged. Each used input is taken off its
-  group's tie net, and the unused cells stay tied. The new nets come to
-  about 510 um by pin-to-pin estimate. Hold may take the ``BUFx2`` of each
-  group used.
-
-Masks
-  Every used spare needs new M1 to M3 wiring and vias, because its inputs
-  come off the tie net. The routes across the sequencer are expected on M3
-  to M5. M6 and M7 can stay unchanged if the fix is routed up to M5 and the
-  folded ``ID`` net keeps its M6 route. M8, M9 and their vias are not
-  touched. The masks changed are those of the fix's routed layout, and the
-  sign-off's ``frozen`` check names the layers that stay.
-
-Timing
-  The gate puts one ``INV``, one ``NOR2`` and about 30 um of wire on the
-  path from ``cycles`` through ``timed_out`` to the phase and the result,
-  inside the sequencer, where kit8's worst setup path starts
-  (``active_set``, +19.0 ps at SS). Setup is repaired by
-  wiring only, so this path is judged first. Every other net is held as
-  special wiring, and only the changed nets are routed.
+changes ``ID`` bits 15:8 to 0x02 (Admission bank interface, Revisions).
+It was planned as a metal-only fix of run kit8 with 22 spare cells. The
+two mends of release 1.5 change the scan engine and the lane's ports, which
+the spares cannot build, so revision 2 is laid out anew with them from the
+RTL freeze of release 1.5, through the same flow and kit-update ECO as
+release 1.3. The patches of the metal-only fix stay in ``eco/``, outside
+the build and CI. They apply to the tree of commit ``ce2bfb2``, whose plan
+gives the spare-cell mapping.

@@ -815,3 +815,161 @@ by ``make -j2 signoff JOBS=6`` from a fresh clone of commit ``24a418c``
      - SIGNOFF OPEN: 27 checks pass, ``electrical`` among them, mutants open
      - SIGNOFF OPEN: 28 checks pass, ``frozen`` and ``electrical`` among them, mutants open
      - ``signoff run --record``
+
+Release 1.3 figures
+-------------------
+
+Release 1.3's columns of the README's figure table, moved here at release
+1.5. They come from runs freeze8 and kit8, built by ``make -j2 signoff
+JOBS=6`` from a fresh clone of commit ``faeb3d4`` (run record, Release 1.3
+clean-checkout sign-off), and the frozen RTL (``d8f3376``). The second
+mutants figure is release 1.4's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.3 frozen (freeze8)
+     - 1.3 ECO (kit8)
+     - Measured by
+   * - Sustained events a cycle during a migration
+     - 2.0
+     - 2.000
+     - same RTL
+     - bench ``test=workload``
+   * - Migration in the workload run (a lighter load than full uniform load, with most charges dropped)
+     - 1,000 cycles
+     - 287 cycles
+     - same RTL
+     - bench ``test=workload``
+   * - Verdict latency
+     - 6 cycles
+     - 5 cycles
+     - same RTL
+     - every bench run
+   * - Line and branch coverage
+     - 90%
+     - 99.76%, 99.66%
+     - same RTL
+     - signoff coverage
+   * - Mutants caught, all modules and control
+     - 26 of 30, 14 of 20
+     - 24 of 30 (fails), 19 of 20; 27 of 30, 19 of 20 with release 1.4's bench
+     - same RTL
+     - signoff mutants
+   * - Instances before scan
+     - about 48,000
+     - 64,894 at 8 pools (corrected estimate, see the plan, Size)
+     - same synthesis
+     - synthesis of freeze2
+   * - Die area, outline
+     - at most 21,600 um2, 1.4:1
+     - 21,222 um2, 172.368 x 123.12 um, 1.400:1
+     - unchanged (frozen check)
+     - signoff goals, floorplan check
+   * - Utilisation at floorplan
+     - 52%
+     - 52.9%
+     -  
+     - floorplan check
+   * - Instances, routed
+     -  
+     - 64,630 (702 spare and 54 tie cells among them)
+     - 64,988
+     - stage figures
+   * - Clock tree cells on ``clk_core`` (with the ``clk_cfg`` tree)
+     - at most 620 (release 1.1)
+     - 534 (559)
+     - same tree
+     - clock figures
+   * - Latest ``clk_core`` sink at SS, on estimates after the tree
+     - at most 300 ps (release 1.1)
+     - 280.6 ps
+     -  
+     - clock figures
+   * - ``clk_core`` latency at SS, routed
+     -  
+     - 229.7 to 270.2 ps
+     - 235.6 to 279.5 ps
+     - own clock report
+   * - Sign-off setup at SS before any swap of the final stage
+     - at least +18 ps (release 1.1)
+     - +42.7 ps (no swap)
+     - -3.0 ps, +19.0 ps after 70 swaps
+     - final stage log
+   * - Sign-off setup and hold, every mode and corner
+     - 0 ps
+     - +42.7 ps (func, SS), +10.8 ps (FF)
+     - +19.0 ps (func, SS), +10.7 ps (FF)
+     - signoff slack
+   * - Skew within ``clk_core``, SS / TT / FF
+     - 80 ps; 70 ps at SS for release 1.1
+     - 40.5 / 29.5 / 29.4 ps
+     - 43.9 / 31.0 / 29.7 ps
+     - own clock report, both modes
+   * - Clock pin slew at TT
+     - 60 ps
+     - 49.9 ps
+     - 59.3 ps
+     - own clock report
+   * - SLVT share of instances
+     - at most 28%
+     - 13.6%
+     - 13.7%
+     - own script
+   * - Clock network power, workload, TT
+     - at most 2.0 mW (release 1.1)
+     - 1.81 mW
+     - 1.86 mW
+     - power ratio script's report
+   * - Standard-cell power in the workload run, SRAMs excluded, at TT
+     - lower than release 1.0 by at least the clock saving
+     - 10.13 mW (0.64 mW lower than freeze7)
+     - 10.39 mW (0.61 mW lower than kit7)
+     - own script
+   * - Idle to full standard-cell power, SRAMs excluded, at TT on the workload run's load
+     - at most 15%
+     - 6.4% (0.651 mW idle)
+     - 6.4% (0.668 mW idle)
+     - own script
+   * - Hold buffers, shift / functional / both
+     - at most 1,300 for shift; functional and both at most 1,100 (release 1.2)
+     - 31 / 363 / 2
+     - 34 / 625 / 4
+     - clock figures, hold buffers by path
+   * - Spare cells
+     - about one a hundred instances (release 1.2)
+     - 702 in 54 groups, with 54 tie cells
+     - same cells (frozen check)
+     - floorplan check, spare cells
+   * - Scan shift through every chain
+     - all chains
+     - all eight, 0 of 256 bits wrong
+     - all eight, 0 of 256 bits wrong
+     - own script
+   * - Control outputs known after reset (four-state)
+     - none unknown
+     - none unknown
+     - same RTL
+     - ``make xcheck``
+   * - Static IR drop, VDD / VSS, at TT
+     - 2.5%
+     - 0.93% / 0.97%
+     - 0.93% / 0.97%
+     - signoff ir
+   * - Banned cells in the netlist
+     - none
+     - 5,201 ``SDFHx1`` (kit as installed)
+     - none
+     - ``make kit-banned-check``
+   * - ECO changes
+     -  
+     -  
+     - 5,272 cells resized (5,201 banned flip-flops and 70 setup swaps among them), 358 added, 0 removed, 13,161 nets rerouted
+     - signoff frozen
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: 27 checks pass, ``electrical`` among them, mutants open
+     - SIGNOFF OPEN: 28 checks pass, ``frozen`` and ``electrical`` among them, mutants open
+     - ``signoff run --record``
