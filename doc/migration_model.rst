@@ -85,15 +85,20 @@ Lane pipeline model
 - the sequencer phases idle, start cycle, copy, replay, drain (8 cycles).
 
 Only the stalls and bypasses of the Admission bank plan are in it: forwarding from S5,
-commit and retire with the S4 late select, the scan hold-off on queues in S4
-and S5, direct writes ahead of replay writes, and the copy end at the edge
+commit and retire with the S4 late select, the scan's occupancy from S5 or
+commit, direct writes ahead of replay writes, and the copy end at the edge
 after the last shadow write. An event arrives, or not, in every cycle.
+
+No queue is held off. The scan reads the first row at or after its cursor
+that is not copied. In the cycle after the read it takes the occupancy of
+the younger of S5 and commit whose queue matches, in place of the word's,
+because the word misses the writes of those two events and neither of them
+is logged.
 
 Size: queues 0 and 1 in bank 0 and queue 2 in bank 1, one pool, occupancy
 modulo 2 (an admitted event adds one cell, so a wrap stands for a refund),
 minimums 0 to 2 with a different old and staging profile for every queue.
-The scan reads the first row at or after its cursor that is neither copied
-nor held off. The start state chooses one of three traffic patterns:
+The start state chooses one of three traffic patterns:
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +124,10 @@ Checks, all as assertions at the edge where they apply:
 
 - ownership: at most one write and one read per record memory and edge;
   the replay writes only into a free port;
+- copy point: in the cycle after each scan read, the copied occupancy is
+  defined and equals the occupancy that the lane's events up to the one in
+  S5 left, so the copy holds every change that is not logged and none that
+  is;
 - data: every judged record is defined in every field, has the occupancy
   that the lane's earlier events left (order) and the profile of the set that
   the event read; the active totals always equal the split of the active
@@ -130,13 +139,14 @@ Checks, all as assertions at the edge where they apply:
   left, so deltas to one queue are applied in log order;
 - deadlock: from every state the migration can reach its end (liveness).
 
-Twenty cover points in the lane model and twelve in the message model
+Twenty-two cover points in the lane model and twelve in the message model
 (forwarding from each source, the late select and forwarding across the
-swap, hold-off, a replay write that waits for a direct write, forwarding
-from the pending and last-written registers, an append in the first replay
-cycle and during a running replay, overflow in copy and in replay, a swap
-with events in flight, a copy stopped by an abort) must each be reached, or
-the run fails.
+swap, the scan's occupancy from S5, from commit over an undefined word and
+from S5 ahead of a matching commit, a replay write that waits for a direct
+write, forwarding from the pending and last-written registers, an append in
+the first replay cycle and during a running replay, overflow in copy and in
+replay, a swap with events in flight, a copy stopped by an abort) must each
+be reached, or the run fails.
 
 What the models leave out
 -------------------------
@@ -154,12 +164,25 @@ What the models leave out
   in flight.
 - The replay during copy under the free pattern, which took the lane model
   past 100 million states. The periodic and sparse patterns run it.
-- The RTL's registered search. The scan engine reads one of two candidate
-  rows found a cycle ahead, which is a row that the model could also read,
-  since both are neither copied nor held off at the read edge.
+- The RTL's registered search. The scan engine reads the first of two
+  candidate rows found a cycle ahead. That row is not copied, as in the
+  model, but the model takes the first uncopied row at the cursor at the
+  read edge. The scan's occupancy does not depend on which row is read.
 - A second migration in the lane model (the message model has any number),
-  the initialisation walk in the lane model, limit writes and the register
-  port.
+  the initialisation walk in the lane model (the RTL keeps its events out
+  of the scan's occupancy), limit writes and the register port.
+- Loads that starve the scan. The liveness property asks only that the end
+  can be reached, and under the free and sparse patterns the traffic can
+  stop. Only the periodic pattern keeps its load to the end. The model
+  therefore passed the earlier hold-off of queues in S4 and S5, which three
+  events to one queue in every seven cycles defeat. A fourth pattern with
+  exactly that load (queue 0 in three cycles running of every seven) fails
+  the liveness property with the hold-off put back (9,185,571 states,
+  215 s, without the scan's three covers, which the hold-off cannot reach)
+  and passes with the design (4,658,073 states, 112 s). It is not in the
+  model, because it gives lane fault 6 a second failure (two writes to one
+  record memory at one edge) at the same depth, and the threads' order
+  then decides which of the two is reported.
 - Modulo 2 occupancy misses two errors that cancel. At modulo 3 the lane
   model took about 200 s with two queues and more than five minutes with
   three.
@@ -168,8 +191,9 @@ Results
 -------
 
 Both models pass with the design settings (``FAULT`` is 0), on three
-threads. Most of the lane model's time (about 80 s) is rumur's
-single-threaded liveness pass.
+threads. About half of the lane model's time (55 s) is rumur's
+single-threaded liveness pass. With the hold-off the lane model had
+9,185,403 states and took 199 s.
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +205,11 @@ single-threaded liveness pass.
    * - migration_messages
      - 1,538,412
      - 31,058,350
-     - 95 s
+     - 89 s
    * - lane_pipeline
-     - 9,185,403
-     - 24,512,858
-     - 219 s
+     - 4,657,505
+     - 12,540,048
+     - 107 s
 
 Each model has a ``FAULT`` constant. Every value other than 0 puts back one
 rule that the plan rejects, or one that we first wrote, and must fail:
@@ -200,39 +224,43 @@ rule that the plan rejects, or one that we first wrote, and must fail:
    * - lane 1
      - retire forwarding carries the occupancy only
      - judged record holds an undefined field
-     - 136,119, 2 s
+     - 161,800, 1 s
    * - lane 2
      - no last-written register in the replay
      - replay reads a record at the edge of its own write
-     - 10,397, 1 s
+     - 33,572, 0 s
    * - lane 3
-     - scan holds off queues from S1 to retire
-     - liveness: the migration cannot end (periodic pattern)
-     - 4,439,039, 141 s
+     - the scan takes the word's occupancy, with no forwarding
+     - copied word lacks a change that is not logged
+     - 480, 0 s
    * - lane 4
-     - scan holds off S5 only
-     - occupancies of the two sets differ at the swap
-     - 839, 0 s
+     - the scan forwards from S5 only
+     - copied word was read at the edge of a lane write
+     - 710, 0 s
    * - lane 5
      - a match across the swap forwards the whole record
      - event judged on the wrong profile
-     - 2,006,472, 24 s
+     - 1,456,652, 16 s
    * - lane 6
      - copy ends at the edge of the last scan read
      - undefined shadow record at the swap
-     - 607, 0 s
+     - 693, 0 s
    * - lane 7
      - replay empty ignores the append in flight
      - occupancies of the two sets differ at the swap
-     - 889, 0 s
+     - 1,178, 1 s
    * - lane 8
      - replay reads the log row that an append writes
      - log word read at the edge of an append
-     - 15,010, 0 s
+     - 3,904, 0 s
+   * - lane 9
+     - the scan takes commit ahead of S5 when both match
+     - forwarded occupancy lacks a change that is not logged
+     - 12,596, 0 s
    * - messages 1
      - replay empty ignores the append in flight
      - shadow record not exact at the swap
-     - 47,901, 2 s
+     - 55,116, 2 s
    * - messages 2
      - copy done taken in the start cycle
      - replay enabled outside the fill
@@ -240,11 +268,19 @@ rule that the plan rejects, or one that we first wrote, and must fail:
    * - messages 3
      - commits logged in the start cycle
      - shadow record not exact at the swap
-     - 305,623, 10 s
+     - 311,939, 10 s
    * - messages 4
      - scans not stopped at an abort in copy
      - migration clock stops with a copy under way
-     - 23,747, 1 s
+     - 10,979, 0 s
+
+The state counts of the faults change from run to run, because the three
+threads share the search in a different order each time. Lane fault 3 can
+also stop one edge later at the check for a word read at the edge of a lane
+write, so ``make model-faults`` accepts either copied-word failure for it.
+It gave the first in each of 18 runs. With the scan's two checks of the copied
+occupancy taken out, lane 9 is caught at the swap as occupancies that
+differ (367,887 states, 6 s).
 
 Decisions
 ---------
@@ -277,6 +313,10 @@ specification must state:
   other set takes its occupancy only, with the profile from the staging
   table, from every source (S5, commit, retire and the late select), not
   only from retire (lane 5).
+- No queue is held off. In the cycle after a scan read, the scan takes the
+  occupancy of the younger of S5 and commit whose queue matches (lanes 3, 4
+  and 9). Both events sampled ``copied`` before the read edge and are not
+  logged, so each change is either in the copy or in the log.
 - In one cycle the abort causes come first, in the order overflow, timeout,
   software abort, and only then copy end or swap.
 - At an abort in copy the sequencer sends start_init again, and the scans
@@ -319,14 +359,14 @@ one in minimum and pool for every class.
        traffic in replay. Repeat with three charges to A and charges to B
        during replay, so that direct writes hold the replay writes back
      - A and B after the swap
-   * - periodic queues (lane 3)
+   * - periodic queues (R16)
      - one queue charged and refunded in alternation every seventh cycle;
        then seven queues over both banks in rotation, one event a cycle
      - the migration ends with a swap, not by timeout or overflow
-   * - copy point (lane 4, R3)
-     - one charge to queue 0 or 1 of a lane at each offset from 0 to 12 core
-       cycles after the ``CONTROL`` start write is seen, one migration per
-       offset; the scan reads row 0 first
+   * - copy point (lanes 3, 4 and 9, R3)
+     - one charge, or two in consecutive cycles, to queue 0 or 1 of a lane
+       at each offset from 0 to 12 core cycles after the ``CONTROL`` start
+       write is seen, one migration per offset; the scan reads row 0 first
      - records and both sets' totals after the swap
    * - profile across the swap (lane 5, R4)
      - during replay, charges to one queue every second and every third

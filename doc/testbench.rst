@@ -122,9 +122,10 @@ Copy order
   The model runs each lane's copy edge by edge as the interface's Copy order
   states, beside the bench's own events. Each bank keeps its cursor, its
   count of copied rows and up to two candidates, and each lane keeps its
-  prefer flag. At every edge from S + 2 the events give the busy bank and the
-  held-off queue, one bank is read or none, and the candidates for the next
-  edge are searched from the cursor that the edge before left. The model
+  prefer flag. At every edge from S + 2 the event of the edge before gives
+  the busy bank, one bank is read or none, and the candidates for the next
+  edge are searched from the cursor that the edge before left. No queue is
+  held off. The model
   records the edge at which every record is read. Without events it gives
   the interface's table and row lists exactly, the last read at S + 258 and
   the swap at S + 262.
@@ -138,10 +139,12 @@ Copy order
 
   The copy runs from edge S = k + 4 of the start's transfer with the
   interface's event timing and nothing else: an event taken at edge t makes
-  its bank busy at t + 1, holds its queue off at t + 4, and is logged when
-  its queue is read at t + 3 or earlier. In the twelve runs the model
-  places the start of 85 migrations, and each of them is held to this one
-  timing.
+  its bank busy at t + 1, and is logged when its queue is read at t + 3 or
+  earlier. A record read at t + 4 or later holds the change, which at t + 4
+  and t + 5 the design must take from the lane, since its write has not
+  landed. The model counts these reads (``copied in flight`` in each run's
+  copy order line). In the twelve runs the model places the start of 116
+  migrations, and each of them is held to this one timing.
 
   At the end of every migration whose start the model placed, ``LOG_HIGH``
   of each lane may not exceed the lane's logged changes, and after a swap
@@ -151,7 +154,10 @@ Copy order
   exactly, as it does without events. Where the verdicts pin the swap, the
   first charge judged by the new set must be the one taken at the edge
   after S plus ``MIG_CYCLES``, because a charge taken at the swap edge
-  itself sees the set held before that edge. A start aimed at the drain in
+  itself sees the set held before that edge. Since ``MIG_CYCLES`` numbers
+  the swap edge from edge S, a placed start also fixes the swap edge, and
+  the model closes the window there. Where every charge is admitted by both
+  sets, as in ``workload``, this is the only way the swap edge is known. A start aimed at the drain in
   ``registers`` is placed only after the fact, so its migration is not held
   to the copy order.
 
@@ -231,11 +237,13 @@ Runs
      - Checks beyond the common ones
      - Covers
    * - ``workload``
-     - an event on both lanes in every cycle, random queues and counts,
-       mostly charges, refunds above 300 cells; one migration in the middle
-       from one pool near full to eight wide ones
-     - swap edge pinned to within 40 edges, both sets after the swap, and
-       the figures ``sustained_events_per_cycle``, ``migration_cycles``,
+     - full uniform load (see Full uniform load): an event on both lanes in
+       every cycle, random queues, every charge admitted, refunds only
+       within what the queue holds, about half the events refunds; one
+       migration in the middle
+     - every event changes an occupancy; swap edge from edge S and
+       ``MIG_CYCLES``; both sets after the swap; the figures
+       ``sustained_events_per_cycle``, ``migration_cycles``,
        ``load_start_ns`` and ``load_end_ns``
      - R10, throughput, activity for power
    * - ``idle``
@@ -271,7 +279,8 @@ Runs
        the totals and ``ERRORS`` compared again; at least one delta logged;
        the held migration may swap or overflow, since the interface does
        not fix the replay's pace; ``LOG_HIGH`` exactly 0 or 1 after a
-       single change, ``MIG_CYCLES`` with the last record held off, and
+       single change, and the totals of its pool; ``MIG_CYCLES`` exactly
+       L + 4 with the last record read while its charges are in flight;
        shadow totals after a burst
      - R2, R3, R11, C2
    * - ``swap``
@@ -299,14 +308,17 @@ Runs
    * - ``starve``
      - one class on each lane at full rate; seven queues in rotation on
        each lane, each every seventh cycle, over both banks, at three
-       alignments of the start; one queue at full rate on lane 0; the same
-       with lane 1 at full uniform load and a timeout of 30,000; the same
-       with exactly 256 one-cell charges on lane 1, one a cycle, from 300
-       cycles after the start, and a timeout of 1,200
+       alignments of the start; one queue at full rate on lane 0, also at
+       ``TIMEOUT`` 0 until a software abort; the same with lane 1 at full
+       uniform load and a timeout of 30,000; the same with exactly 256
+       one-cell charges on lane 1, one a cycle, from 300 cycles after the
+       start, and a timeout of 1,200; then 18 migrations under steady flow
+       on lane 0 (see Steady flow)
      - swap, three swaps, timeout with ``MIG_CYCLES`` equal to
        ``TIMEOUT``, log overflow with ``LOG_HIGH`` 256 on lane 1 and at
        least 257 changes before it; timeout, not overflow, after 256
-       changes
+       changes; a swap in every steady case, with ``MIG_CYCLES`` from 262
+       to 275 for three events every six or seven cycles
      - R9, C5
    * - ``registers``
      - every register after reset; unused and read-only addresses; field
@@ -318,8 +330,9 @@ Runs
        with bit 1 and with both bits; ``TIMEOUT`` 0; every queue filled with
        its own occupancy and migrated without events twice, the first time
        with every class in pool 1 at minimum 1 and the shadow's ``RESERVED``
-       of pool 1 read during the copy; seven starts aimed
-       at the drain after two rounds that measure; every ``LIMIT`` written with each bit at 1 and then 0;
+       of pool 1 read during the copy; seven starts aimed at the drain
+       after two rounds that measure; every ``LIMIT`` written with each bit
+       at 1 and then 0;
        every queue filled again and migrated without events twice with
        shadow totals read at known edges (see Shadow totals at known
        edges); ``TIMEOUT`` 261 and 263 without events
@@ -328,8 +341,8 @@ Runs
        ``MIG_CYCLES`` 127 and a swap at 273, ``TIMEOUT`` taken at the
        start, result codes; the count of copied records in bounds (see
        Shadow totals during a copy); every queue refunded exactly to zero after the
-       filled migration; a start taken after a swap no earlier than 7
-       cycles after the swap edge; ``LIMIT`` read back; each shadow total
+       filled migration; at least one aimed start inside the drain, and a
+       start taken after a swap no earlier than 7 cycles after the swap edge; ``LIMIT`` read back; each shadow total
        equal to the model's at its edges; a timeout at 261 and a swap at
        262 with ``TIMEOUT`` 263
      - register map, C7
@@ -353,14 +366,16 @@ Runs
        length; eight times at the minimum length with the pin falling at
        each offset of an 8-cycle pattern of charges on both lanes; once the
        same with set B active; once a second reset in the walk of the first
-       (see Events cut by a core reset)
+       (see Events cut by a core reset); four times 10 to 25 ns after the
+       core sends the end of a migration (see Status across a core reset)
      - the held access completes, and its outcome; each sweep must see the
        ack both before the reset and after the release; ``mig_busy`` 1
        during the walk and all status outputs 0 after it; reset values;
        the walk's end pinned by verdicts; ``USED`` and ``RESERVED`` of
        pool 0 after each reset in a migration or from a random state;
        every total of both sets 0 from the first cycle after the release,
-       and every queue charged around the fall of the pin empty; a
+       and every queue charged around the fall of the pin empty; ``mig_*``
+       keeping the word sent before a reset until the core sends again; a
        migration after the resets
      - R6, R7, C3
    * - ``reset_both``
@@ -451,7 +466,9 @@ cases worked through the plan. They are restated here.
      - ``reset_cfg``
    * - C5
      - One queue with an event every seventh cycle, and seven queues in
-       rotation at full rate, must end with a swap.
+       rotation at full rate, must end with a swap. So must three events to
+       one queue every six or seven cycles, and five queues in rotation, at
+       every phase of the start.
      - ``starve``
    * - C6
      - A queue charged one and four cycles before an event, with the swap
@@ -486,16 +503,16 @@ and a design with another latency passes and loses reach.
 
 Queues ahead of the copy (``replay``)
   Each lane charges one queue of a chosen bank every third cycle and
-  refunds an empty queue of the same bank two cycles later, so the copy can
-  read that bank only in the cycle after the charge has left S4. The charged
-  row moves two rows every three cycles and starts a few rows behind the
-  copy, which reads one row of that bank in the same time. The charged row
-  catches up with the copy and then stays on it: the copy skips the charged
-  row and reads the next. So the copy meets every other row of the bank
-  in the cycle in which a read of it would land at the edge of its commit.
-  Four migrations cover both banks of both lanes and both parities of row.
-  The refunds of empty queues set the underflow bits, which the model
-  follows.
+  refunds an empty queue of the same bank two cycles later, so the bank is
+  free at one edge in three. The charged row moves two rows every three
+  cycles and starts a few rows behind the copy, which reads one row of that
+  bank in the same time, so the charged rows pass the copy's cursor. No row
+  is held off, so each charge near the cursor is either logged or copied
+  from the lane, and the copy order tells which. With seed 3 each of the
+  four migrations logs about 65 changes a lane and copies about one in
+  flight, and the copy ends near S + 386. Four migrations cover both banks
+  of both lanes and both parities of row. The refunds of empty queues set
+  the underflow bits, which the model follows.
 
 Swap between S4 and retire (``swap``)
   Four queues of class 6 are charged at offsets 0, 3 and 4 of a 14-cycle
@@ -509,12 +526,12 @@ Swap between S4 and retire (``swap``)
   times.
 
 Starts aimed at the drain (``registers``)
-  Lane 0 charges queue 34 in every other cycle. The copy never reads a
-  queue in that pattern, so the migration waits for it after every other
-  record is copied. Its charges are dropped, so nothing is logged. At a
-  chosen edge the lane turns to class 3 queues in the other bank, which
-  only the new set admits: the swap follows the turn by a fixed number of
-  cycles and the verdicts pin it. The second round measures that number and
+  Lane 0 charges queue 34 in every cycle, so its bank is busy at every edge
+  and the copy of that bank waits once the other bank is done. Its charges
+  are dropped, so nothing is logged. At a chosen edge the lane turns to
+  class 3 queues in the other bank, which only the new set admits: the copy
+  of the first bank then takes 128 edges, the swap follows the turn by a
+  fixed number of cycles (134 with seed 7), and the verdicts pin it. The second round measures that number and
   the start latency (in the first, an older minimum can still admit class 3
   and delay the swap). The later rounds raise a second ``CONTROL`` start
   first and then place the turn so that the second start reaches the core
@@ -523,7 +540,8 @@ Starts aimed at the drain (``registers``)
   taken. The bench then follows it to its own swap, and its start
   (swap edge less ``MIG_CYCLES``) must lie at least 7 cycles after the
   first swap edge: 8 drain cycles, less one edge for where ``MIG_CYCLES``
-  counts from.
+  counts from. At least one aimed start must reach the core inside the
+  drain, or the run fails.
 
 Shadow totals during a copy (``registers``)
   Every queue of both lanes holds 1 to 127 cells, and every class is
@@ -571,21 +589,85 @@ Copy order under traffic (``replay``)
   - Single changes. Each lane charges one queue once. The queue is the
     record read at S + 9, S + 74, S + 160 or S + 258 without events (or the
     nearest record that works), and the charge is placed so that the queue
-    is read two or three edges after it (logged) or six or seven (not
-    logged). Eight migrations cover the four records, logged and not.
-    ``LOG_HIGH`` of each lane must be exactly 1 or 0, and ``MIG_CYCLES``
-    exactly L + 4 when nothing is logged.
-  - Last record held off. One lane charges the queue that the copy reads
-    last, with one to three charges that are dropped. They are placed so
-    that the copy ends later than with the same charges to an early queue
-    of that bank, so the hold-off of that one queue sets L. Nothing is
-    logged, and ``MIG_CYCLES`` must be L + 4.
-    There is one migration for each lane.
+    is read three edges after it (logged) or four (copied from the lane),
+    or failing that two or five. Eight migrations cover the four records,
+    logged and not. ``LOG_HIGH`` of each lane must be exactly 1 or 0,
+    ``MIG_CYCLES`` exactly L + 4 when nothing is logged, and ``USED`` and
+    ``RESERVED`` of the charged queues' pools must match the model after
+    the swap.
+  - Last record in flight. One lane charges the queue that the copy reads
+    last, one to three times with 40 cells, which are admitted. The charges
+    are placed so that they move the end of the copy (to S + 260), the
+    record is read four or five edges after one of them, and none is
+    logged. ``LOG_HIGH`` of that lane must be 0, ``MIG_CYCLES`` exactly
+    L + 4, and the totals of the queue's pool must match the model after
+    the swap. There is one migration for each lane.
   - Burst. Both lanes take a random event in 80% of the cycles from S - 2 to
     S + 60, then none. Shadow totals of three pools are read after about
     S + 83, S + 168 and S + 253, when the pools have been quiet for at least
     12 cycles. Each must equal the model's total after edge k + 2 of its
     own transfer.
+
+Steady flow (``starve``)
+  Each of three families starts from both resets and the walk. Every class
+  is staged in the pool of its own number with minimum 0xFFFFF and shift 0,
+  every ``LIMIT`` of both sets is 0xFFFFF, and a migration without events
+  installs the profile. ``TIMEOUT`` is 2048. Lane 0 then runs one pattern
+  from S - 20 on, and lane 1 is idle. Each queue alternates a charge and a
+  refund of 2 cells, so every event changes an occupancy.
+
+  - Three events to queue 42 (class 2, bank 1) at edges t, t + 1 and t + 2
+    of every seven cycles, at each of the 7 phases of the start.
+  - The same every six cycles, at each of the 6 phases.
+  - Queues 42, 58 and 74 (bank 1), then 50 and 66 (bank 0), one at every
+    edge in rotation, at each of the 5 phases.
+
+  The bench predicts edge S from the time of the request, so that the
+  pattern's phase at S is chosen, and fails the run when S lands
+  elsewhere. Every case must swap, with ``MIG_CYCLES`` at least L + 4 by the
+  copy order, and from 262 to 275 for the first two families. The log takes
+  90 to 110 changes of queue 42, so the interface fixes no exact length. The
+  run prints ``FIGURE steady_FAMILY_phaseN_cycles`` for each case. After each
+  swap the totals of the pattern's pool are read.
+
+Status across a core reset (``reset_core``)
+  Four rounds each start from a core reset. A migration without events
+  ends with a swap (``TIMEOUT`` 2048) or with a timeout at 127. The core
+  sends the end one cycle after the phase becomes idle, at S + 262 + 9 or
+  S + 127 + 9, and the core pin falls 11 to 24 ns after that send, before
+  ``mig_*`` take the word at the third ``clk_cfg`` edge after it. In the
+  last two rounds a ``clk_cfg`` reset before the start adds one resend of
+  the status, so that the core reset meets the design's status toggle in
+  its other state. From the load until the core sends again, 32 core cycles
+  after it leaves reset, ``mig_*`` must show the word sent before the
+  reset. Then they must read busy in the walk and 000 after it, and
+  ``MIG_CYCLES`` 0.
+
+Full uniform load (``workload``)
+  After the walk every ``LIMIT`` of set A is 0xFFFFF, and both lanes take an
+  event at every edge to a random queue. A queue that holds cells is
+  refunded with a probability of 60%, by 1 cell up to what it holds, and
+  is otherwise charged 1 to 127 cells. The bench keeps its own count of
+  each queue's cells for this, since the model runs four edges late. About
+  53% of the events are refunds. The new profile moves class k to pool
+  (8 + k) mod ``POOLS`` with minimum 24 k and shift k mod 4, under limits of
+  0xFFFFF. No charge is then dropped by either set, and every event changes
+  an occupancy. The model fails the run for each event that does not (a
+  dropped charge, a refund to an empty queue, an event of 0 cells), and
+  reports the first five. The swap edge is S plus ``MIG_CYCLES``, at least
+  L + 4 by the copy order, and the old set's totals must match it at the
+  end.
+
+  The old workload kept pool 0 near a limit of 40,000 cells and refunded
+  only queues above 300 cells, so that most charges were dropped. It stays
+  in the bench as ``+workload_load=old`` and is not in the run list. From
+  the folder of a bench built by ``scripts/run_bench.sh``, this fails with
+  "2246 events of the full load left an occupancy unchanged" (its
+  migration takes 288 cycles):
+
+  .. code-block:: sh
+
+     ./obj/bench +test=workload +seed=1 +workload_load=old +verilator+error+limit+100 +period_ns=1.176
 
 Events cut by a core reset (``reset_core``)
   After a core reset every record of set A holds occupancy 0 in pool 0 with
@@ -635,7 +717,7 @@ Figures
    * - ``sustained_events_per_cycle``
      - ``workload``
      - events taken at the ports per cycle from the ack of the start to the
-       first possible swap edge; must be 2.0
+       swap edge; must be 2.0
    * - ``migration_cycles``
      - ``workload``
      - ``MIG_CYCLES`` of the migration, bounded from outside by
@@ -646,6 +728,10 @@ Figures
    * - ``idle_start_ns``, ``idle_end_ns``
      - ``idle``
      - window with no event and no migration
+   * - ``steady_seven_phaseN_cycles``, ``steady_six_phaseN_cycles``,
+       ``steady_rotation_phaseN_cycles``
+     - ``starve``
+     - ``MIG_CYCLES`` of each steady-flow case
 
 Four-state check
 ----------------
@@ -670,8 +756,9 @@ Surviving mutants
 -----------------
 
 The sign-off draws 30 mutants over all modules and 20 in control logic.
-With this bench it catches 27 of 30 and 19 of 20 (``make bench`` on the
-bench of release 1.4), against the 26 of 30 and 14 of 20 needed. The four
+With this bench it catches 27 of 30 and 19 of 20 (the sign-off's mutants
+check on the RTL of revision 2 with the copy that holds no queue off),
+against the 26 of 30 and 14 of 20 needed. The four
 survivors below change only the power, or need a core reset shorter than
 the interface allows. Each was given three tests derived from the
 interface, each of which passes on the design and on the mutant. They stay
@@ -726,7 +813,7 @@ Copy order (4, 20 and 27), caught
 Power only (11 and 26)
   Mutant 11 holds the read enable of lane 1's log memory at 1
   (``ab_sram_128x64.sv`` line 13). Mutant 26 holds ``s3_valid`` at 1 in
-  lane 0's ``busy`` (``ab_lane.sv`` line 562), so the lane's clock gate
+  lane 0's ``busy`` (``ab_lane.sv`` line 569), so the lane's clock gate
   stays open.
 
   .. list-table::
@@ -767,9 +854,9 @@ Power only (11 and 26)
 
 Lost resets (14, and 90 in the control draw)
   Mutant 14 takes the reset away from ``wo_valid`` of lane 1
-  (``ab_lane.sv`` line 491). At the first edge of a core reset it loads the
+  (``ab_lane.sv`` line 492). At the first edge of a core reset it loads the
   commit of the event in S4, which writes the record at the second edge.
-  Mutant 90 takes the reset away from ``s3_valid`` of lane 0 (line 232).
+  Mutant 90 takes the reset away from ``s3_valid`` of lane 0 (line 233).
   It loads the S2 valid at the first edge of the reset and loses it at the
   second, when S2 is already clear, and S4 is reset at both.
 
@@ -820,7 +907,8 @@ Limits of the bench
   for 12 cycles before the read's first edge.
 - Under traffic with changes logged, the interface gives the swap edge
   only as L + 4 at the earliest, since the replay's pace is not stated, so
-  the bench checks no exact length there.
+  the bench checks no exact length there. In the steady-flow cases the
+  swap came 4 or 5 cycles after L + 4.
 - Some changes never reach the ports: a log read that the replay does not
   use, a clock gate held open, and the lost reset of a pipeline register
   whose stray value is cleared by the next stage's reset, or written to a
@@ -829,7 +917,12 @@ Limits of the bench
 - The bench names no signal inside ``dut``. The sign-off refuses a bench
   that does, and the same runs are repeated on netlists that no longer
   have those names. The changes above are therefore not checked by
-  assertions on internal signals either.
+  assertions on internal signals either. For the same reason the bench
+  checks the rule that the core's status word changes only with a flip of
+  its toggle through ``mig_*`` alone (Status across a core reset). A check
+  bound to the two signals is refused by the sign-off's design check
+  ("places where the bench reaches inside the design"), and the RTL carries
+  the assertion itself (``ab_config``).
 - The log threshold is checked from one side only. The replay drains the
   log during the copy at a pace that the interface does not fix (about two
   deltas in three cycles in the design), so 256 changes at full rate leave
@@ -841,3 +934,35 @@ Limits of the bench
 - The old set after a swap is accepted at any edge from the swap to the end
   of the drain.
 - Scan shift is not simulated here.
+
+Runs of this revision
+---------------------
+
+The bench was run on the RTL with the copy that holds no queue off, and on
+scratch copies with files of the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``scripts/run_bench.sh`` on the RTL
+     - 12 of 12 pass; 795 us simulated over the 12 runs (750 us before
+       these tests), about 8 s of run time as before
+   * - the same with ``ab_scan.sv``, ``ab_lane.sv`` and
+       ``admission_bank.sv`` of the earlier copy
+     - ``starve`` fails in all 18 steady cases (result 3, ``MIG_CYCLES``
+       2048), ``replay`` fails in the last-record rounds (``LOG_HIGH`` 1
+       with nothing logged) and in the shadow totals after a burst
+   * - the same with ``ab_config.sv`` of the earlier status sender
+     - ``reset_core`` fails in all four rounds of Status across a core
+       reset (``mig_*`` read 000 or 100 where the word sent was done or
+       abort)
+   * - ``workload`` at seeds 1 to 6
+     - swap after 374 to 416 cycles, ``LOG_HIGH`` 37 to 62 per lane, 2.000
+       events a cycle, no event without a change
+   * - ``workload`` with ``+workload_load=old``
+     - fails, 2246 events without a change
+   * - sign-off checks lock, design, bench, coverage and mutants
+     - all pass (``SIGNOFF PARTIAL``, as the other checks were left out);
+       mutants 27 of 30 and 19 of 20

@@ -18,4 +18,4 @@ fix-sources:
 
 # Patched bench on the patched RTL, every run of the design's bench list.
 fix-bench-quick: fix-sources
-	eco/run_bench.sh $(FIX_DIR)/src $(FIX_DIR)/bench
+	scripts/run_bench.sh $(FIX_DIR)/src $(FIX_DIR)/bench

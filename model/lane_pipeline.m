@@ -1,7 +1,7 @@
 -- One lane of the admission bank, cycle by cycle, through one migration.
 
 const
-  FAULT : 0;                         -- 0 is the design; 1 to 8 are the faults of the model document
+  FAULT : 0;                         -- 0 is the design; 1 to 9 are the faults of the model document
   QUEUES : 3;                        -- queues 0 and 1 in bank 0, queue 2 in bank 1
   OCC_MOD : 2;                       -- occupancy wraps, so one event type stands for charges and refunds
   LOG_SLOTS : 4;                     -- two log rows; the free traffic uses one row of two entries
@@ -193,24 +193,9 @@ end;
 
 -- PIPELINE QUERIES
 
-function in_flight(q : queue_t) : boolean;
-begin
-  return (s1.valid & s1.queue = q) | (s2.valid & s2.queue = q) | (s3.valid & s3.queue = q)
-       | (s4.valid & s4.queue = q) | (s5.valid & s5.queue = q) | (cm.valid & cm.queue = q)
-       | (rt.valid & rt.queue = q);
-end;
-
 function pipeline_empty() : boolean;
 begin
   return !s1.valid & !s2.valid & !s3.valid & !s4.valid & !s5.valid & !cm.valid & !rt.valid;
-end;
-
--- Queues that the scan must not read at this edge.
-function held_off(q : queue_t) : boolean;
-begin
-  if FAULT = 3 then return in_flight(q); end;
-  if FAULT = 4 then return s5.valid & s5.queue = q; end;
-  return (s4.valid & s4.queue = q) | (s5.valid & s5.queue = q);
 end;
 
 function scan_done() : boolean;
@@ -334,6 +319,8 @@ ruleset arrival : arrival_t; pick : pick_t; hold : boolean; start : boolean do
     sc_next : row_t;
     sc_read : boolean;
     sc_word : record_t;
+    sc_from_s5 : boolean;
+    sc_from_cm : boolean;
     rp_issue : boolean;
     rp_half : half_t;
     rp_entry : entry_t;
@@ -417,19 +404,15 @@ ruleset arrival : arrival_t; pick : pick_t; hold : boolean; start : boolean do
       else
         sc_bank := pick;
       end;
-      -- The first row at or after the cursor, wrapping round, that is neither
-      -- copied nor held off.
+      -- The first row at or after the cursor, wrapping round, that is not copied
       if !bank_empty(sc_bank) then
         for i : row_t do
           sc_row := (cursor[sc_bank] + i) % (rows_of(sc_bank) + 1);
           if !sc_read & !copied[queue_at(sc_bank, sc_row)] then
-            cover "scan holds off a queue in S4 or S5" held_off(queue_at(sc_bank, sc_row));
-            if !held_off(queue_at(sc_bank, sc_row)) then
-              sc_read := true;
-              sc_step := true;
-              sc_queue := queue_at(sc_bank, sc_row);
-              sc_next := (sc_row + 1) % (rows_of(sc_bank) + 1);
-            end;
+            sc_read := true;
+            sc_step := true;
+            sc_queue := queue_at(sc_bank, sc_row);
+            sc_next := (sc_row + 1) % (rows_of(sc_bank) + 1);
           end;
         end;
         if sc_read then
@@ -609,10 +592,30 @@ ruleset arrival : arrival_t; pick : pick_t; hold : boolean; start : boolean do
       mem[shadow][scan_wr.queue] := scan_wr.rec;
       move_totals(total[shadow], 0, scan_wr.rec.occ, scan_wr.rec.minimum);
     end;
+    -- The word read at the last edge misses the lane writes of that edge and
+    -- this one, those of the events now in commit and in S5. Neither event is
+    -- logged, so the copy takes the occupancy of the younger that matches.
     if scan_rd.valid then
-      assert !isundefined(scan_rd.rec.occ) "copy point: scan read a record at the edge of its write";
       scan_wr := scan_rd;
       scan_wr.rec.minimum := new_min(scan_rd.queue);
+      sc_from_s5 := FAULT != 3 & s5.valid & s5.queue = scan_rd.queue;
+      sc_from_cm := FAULT != 3 & FAULT != 4 & cm.valid & cm.queue = scan_rd.queue;
+      cover "scan takes the occupancy from S5" sc_from_s5;
+      cover "scan takes the occupancy from commit over an undefined word"
+        sc_from_cm & !sc_from_s5 & isundefined(scan_rd.rec.occ);
+      cover "scan takes S5 over a matching commit" sc_from_s5 & sc_from_cm;
+      if sc_from_s5 & !(FAULT = 9 & sc_from_cm) then
+        scan_wr.rec.occ := s5.rec.occ;
+      elsif sc_from_cm then
+        scan_wr.rec.occ := cm.rec.occ;
+      end;
+      if sc_from_s5 | sc_from_cm then
+        assert scan_wr.rec.occ = ref[scan_rd.queue]
+          "copy point: forwarded occupancy lacks a change that is not logged";
+      else
+        assert !isundefined(scan_rd.rec.occ) "copy point: copied word was read at the edge of a lane write";
+        assert scan_rd.rec.occ = ref[scan_rd.queue] "copy point: copied word lacks a change that is not logged";
+      end;
     else
       undefine scan_wr;
       scan_wr.valid := false;

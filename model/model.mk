@@ -8,9 +8,11 @@ MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 MODEL_RUMUR_FLAGS := --deadlock-detection off --pack-state off --threads $(MODEL_THREADS)
 MODELS := migration_messages lane_pipeline
 
-# Each fault switch value and the failure that it must produce.
-LANE_FAULTS := 1:undefined.field 2:edge.of.its.own.write 3:liveness.property 4:differ.at.the.swap \
-               5:wrong.profile 6:undefined.record.at.the.swap 7:differ.at.the.swap 8:edge.of.an.append
+# Each fault switch value and the failure that it must produce. Lane fault 3 reaches both
+# copied-word checks, and the threads' order decides which fires first.
+LANE_FAULTS := 1:undefined.field 2:edge.of.its.own.write 3:copied.word 4:edge.of.a.lane.write \
+               5:wrong.profile 6:undefined.record.at.the.swap 7:differ.at.the.swap 8:edge.of.an.append \
+               9:forwarded.occupancy.lacks.a.change
 MESSAGE_FAULTS := 1:not.exact.at.the.swap 2:replay.enabled.outside 3:not.exact.at.the.swap \
                   4:clock.stops.with.a.copy
 

@@ -174,29 +174,23 @@ package ab_reference_pkg;
       return row >= from;
     endfunction
 
-    // busy_queue is the queue of the event taken at e - 1, held_queue that of
-    // the event taken at e - 4; -1 where there is none.
-    function void step(int e, int busy_queue, int held_queue);
+    // busy_queue is the queue of the event taken at e - 1, -1 where there is
+    // none. Nothing else keeps a row from being read.
+    function void step(int e, int busy_queue);
       bit busy[2];
       int pick[2];
       int start[2];
-      int held_bank;
-      int held_row;
       int chosen;
       if (left == 0)
         return;
-      held_bank = held_queue >= 0 ? bank_of(held_queue) : -1;
-      held_row = held_queue >= 0 ? row_of(held_queue) : -1;
 
       // traffic and ready banks
       for (int b = 0; b < 2; b++) begin
         busy[b] = busy_queue >= 0 && bank_of(busy_queue) == b;
         start[b] = cursor[b];
         pick[b] = -1;
-        if (!busy[b])
-          foreach (candidates[b][i])
-            if (pick[b] < 0 && !(b == held_bank && candidates[b][i] == held_row))
-              pick[b] = candidates[b][i];
+        if (!busy[b] && candidates[b].size() > 0)
+          pick[b] = candidates[b][0];
       end
 
       // read
@@ -227,8 +221,6 @@ package ab_reference_pkg;
             bit present;
             if (ahead(b, r, start[b]) != (pass == 0) || read_at[b][r] < e)
               continue;
-            if (b == held_bank && r == held_row)
-              continue;
             present = 0;
             foreach (candidates[b][i])
               if (candidates[b][i] == r)
@@ -249,8 +241,7 @@ package ab_reference_pkg;
       lanes[lane] = new();
     for (int e = 2; e <= last && e < 4000 && (lanes[0].left > 0 || lanes[1].left > 0); e++)
       for (int lane = 0; lane < 2; lane++)
-        lanes[lane].step(e, events[lane].exists(e - 1) ? events[lane][e - 1] : -1,
-                         events[lane].exists(e - 4) ? events[lane][e - 4] : -1);
+        lanes[lane].step(e, events[lane].exists(e - 1) ? events[lane][e - 1] : -1);
   endfunction
 
   class ab_reference;
@@ -295,6 +286,8 @@ package ab_reference_pkg;
     longint frozen[$];                     // old set totals for each swap edge still possible
     int swap_lo;
     int swap_hi;
+    int verdict_lo;                        // the same before edge S and MIG_CYCLES narrow it
+    int verdict_hi;
     int changed[2];                        // occupancy changes per lane in this migration
     int change_edges[2][$];                // take edge of each of those changes
     int change_queues[2][$];               // and its queue
@@ -325,6 +318,12 @@ package ab_reference_pkg;
     int worst_overshoot[POOL_SLOTS];
     int worst_shared_overshoot[POOL_SLOTS];
 
+    // EVERY EVENT A CHANGE
+    // Set for a load in which every event must change an occupancy; the
+    // first few that do not are reported, the rest only counted.
+    bit require_change;
+    int unchanged;
+
     function new();
       pools = 16;
       for (int s = 0; s < 2; s++)
@@ -342,6 +341,8 @@ package ab_reference_pkg;
       history_base = 0;
       swap_lo = -1;
       swap_hi = -1;
+      verdict_lo = -1;
+      verdict_hi = -1;
       charges = 0;
       admits = 0;
       walk_drops = 0;
@@ -350,6 +351,8 @@ package ab_reference_pkg;
       refunds = 0;
       underflows = 0;
       pins = 0;
+      require_change = 0;
+      unchanged = 0;
       processed = 0;
       clear_overshoot();
     endfunction
@@ -607,6 +610,8 @@ package ab_reference_pkg;
       end
 
       // counts
+      if (require_change && (!verdict || c == 0))
+        no_change(t, lane, queue, $sformatf("charge of %0d cells %0s", c, verdict ? "admitted" : "dropped"), o);
       if (walk_side == 0)
         walk_drops++;
       if (verdict) begin
@@ -708,6 +713,8 @@ package ab_reference_pkg;
         underflows++;
       end
       later = c > o ? 0 : o - c;
+      if (require_change && later == o)
+        no_change(t, lane, queue, $sformatf("refund of %0d cells", c), o);
       if (later != o) begin
         move_totals(k, o, later);
         occupancy[queue] = later;
@@ -717,6 +724,12 @@ package ab_reference_pkg;
           change_queues[lane].push_back(queue);
         end
       end
+    endfunction
+
+    function void no_change(int t, int lane, int queue, string what, int o);
+      unchanged++;
+      if (unchanged <= 5)
+        fail($sformatf("edge %0d lane %0d: %0s to queue %0d left its occupancy at %0d", t, lane, what, queue, o));
     endfunction
 
     function string describe(int t, int lane, int queue, int k, int c, bit seen);
@@ -853,9 +866,7 @@ package ab_reference_pkg;
         return;
       for (int lane = 0; lane < 2; lane++) begin
         lane_event_t busy_event = recent[(t - 1) & (RING - 1)][lane];
-        lane_event_t held_event = recent[(t - 4) & (RING - 1)][lane];
-        scans[lane].step(t, busy_event.valid ? int'(busy_event.queue) : -1,
-                         held_event.valid ? int'(held_event.queue) : -1);
+        scans[lane].step(t, busy_event.valid ? int'(busy_event.queue) : -1);
       end
     endfunction
 
@@ -868,7 +879,9 @@ package ab_reference_pkg;
     endfunction
 
     // Changes taken up to an edge that are logged: taken before L, to a queue
-    // read at most three edges after the event.
+    // read at most three edges after the event. A record read at edge e holds
+    // every change taken up to e - 4, so the copy point and the log meet
+    // without a gap or an overlap.
     function int logged(int lane, int last);
       int count = 0;
       int end_edge = last_read();
@@ -921,10 +934,23 @@ package ab_reference_pkg;
                        p, value, k + 2 - order_start, total));
     endfunction
 
+    // Changes that the copy took from the lane: their queue was read four or
+    // five edges after them, while their write was still on its way.
+    function int copied_in_flight(int lane);
+      int count = 0;
+      foreach (change_edges[lane][i]) begin
+        int distance = scans[lane].read_edge(change_queues[lane][i]) - change_edges[lane][i];
+        if (distance == 4 || distance == 5)
+          count++;
+      end
+      return count;
+    endfunction
+
     function string order_summary(int cycles);
       int last = last_read();
-      return $sformatf("last read at S + %0d, logged %0d and %0d", last == NEVER ? -1 : last - order_start,
-                       logged(0, order_start + cycles), logged(1, order_start + cycles));
+      return $sformatf("last read at S + %0d, logged %0d and %0d, copied in flight %0d and %0d",
+                       last == NEVER ? -1 : last - order_start, logged(0, order_start + cycles),
+                       logged(1, order_start + cycles), copied_in_flight(0), copied_in_flight(1));
     endfunction
 
     // LOG_HIGH and MIG_CYCLES against the copy order. LOG_HIGH is at most the
@@ -1006,6 +1032,8 @@ package ab_reference_pkg;
         swap_edge.settle();
         swap_lo = -1;
         swap_hi = -1;
+        verdict_lo = -1;
+        verdict_hi = -1;
         return 1;
       end
 
@@ -1018,6 +1046,15 @@ package ab_reference_pkg;
         lo = start_first + cycles - 1;
       if (cycles >= 0 && hi > start_last + cycles + 1)
         hi = start_last + cycles + 1;
+      verdict_lo = lo;
+      verdict_hi = hi;
+
+      // Where the bench placed edge S, MIG_CYCLES names the swap edge itself,
+      // and the first charge on the new set is taken at the edge after it.
+      if (order_known && cycles >= 0 && order_start + cycles + 1 >= lo && order_start + cycles + 1 <= hi) begin
+        lo = order_start + cycles + 1;
+        hi = lo;
+      end
       swap_lo = lo;
       swap_hi = hi;
       if (lo > hi) begin

@@ -30,6 +30,8 @@ module ab_tb;
   localparam int MODE_SWEEP = 6;
   localparam int MODE_PATTERN = 7;
   localparam int MODE_FOLLOW = 8;
+  localparam int MODE_STEADY = 9;
+  localparam int MODE_LOAD = 10;
 
   // TIMING
   localparam int CORE_RESET_MIN = 35;      // 4 clk_cfg cycles (40 ns) and 8 clk_core cycles, in core cycles
@@ -151,6 +153,18 @@ module ab_tb;
   int follow_base = 0;
   int follow_lead = 0;
   int follow_bank[2];
+
+  // Steady flow on lane 0: three events every steady_period cycles to one
+  // queue, or one queue of a rotation at every edge
+  int steady_base = 0;
+  int steady_from = 0;
+  int steady_period = 7;
+  int steady_queues[$];
+  int steady_level[256];                   // 0 or 2 cells, so each event alternates
+
+  // Full uniform load: a random queue on each lane at every edge, refunds
+  // only within what the queue holds, so that every event is a change
+  int load_level[2][256];
 
   // CONFIGURATION DRIVER STATE
   localparam int ACCESS_IDLE = 0;
@@ -317,6 +331,30 @@ module ab_tb;
         e.queue = q[7:0];
         e.refund = step % 3 == 2;
         e.cells = e.refund ? 1 : 7'(random.range(1, 20));
+        return e;
+      end
+      MODE_LOAD: begin
+        q = random.range(0, 255);
+        e.valid = 1;
+        e.queue = q[7:0];
+        e.refund = load_level[lane][q] > 0 && random.chance(60);
+        e.cells = 7'(random.range(1, e.refund && load_level[lane][q] < 127 ? load_level[lane][q] : 127));
+        load_level[lane][q] += e.refund ? -int'(e.cells) : int'(e.cells);
+        return e;
+      end
+      MODE_STEADY: begin
+        int slot;
+        if (at_edge < steady_from)
+          return e;
+        slot = ((at_edge - steady_base) % steady_period + steady_period) % steady_period;
+        if (steady_queues.size() == 1 && slot >= 3)
+          return e;
+        q = steady_queues[steady_queues.size() == 1 ? 0 : slot];
+        e.valid = 1;
+        e.queue = q[7:0];
+        e.cells = 2;
+        e.refund = steady_level[q] != 0;
+        steady_level[q] = 2 - steady_level[q];
         return e;
       end
       MODE_PATTERN: begin
@@ -984,22 +1022,39 @@ module ab_tb;
 
   // TESTS
   // WORKLOAD
-  // Full uniform load on both lanes, with one migration in the middle. The old
-  // set keeps every queue in pool 0 and runs near full, the new set spreads the
-  // classes over wide pools, so the verdicts pin the swap edge closely.
+  // Full uniform load on both lanes, with one migration in the middle. Every
+  // limit is at full scale and every event changes an occupancy: charges are
+  // admitted by both profiles, and refunds stay within what the queue holds.
+  // No verdict then tells the sets apart, so the swap edge comes from edge S
+  // and MIG_CYCLES, and the copy order bounds it from below. The old load
+  // (+workload_load=old) kept pool 0 near its limit of 40,000 cells, so most
+  // charges were dropped, and it stays as the case that the change check fails.
   task automatic test_workload();
     int result;
     int window_start;
     int window_end;
-    set_limit(0, 0, 40000);
-    shape(0, 1, 127, 300, 20);
-    shape(1, 1, 127, 300, 20);
-    traffic(MODE_UNIFORM, MODE_UNIFORM);
+    string load;
+    bit old_load;
+    if (!$value$plusargs("workload_load=%s", load))
+      load = "full";
+    old_load = load == "old";
+    if (old_load) begin
+      set_limit(0, 0, 40000);
+      shape(0, 1, 127, 300, 20);
+      shape(1, 1, 127, 300, 20);
+    end else begin
+      limits_all(0, 20'hfffff);
+      for (int lane = 0; lane < 2; lane++)
+        for (int q = 0; q < 256; q++)
+          load_level[lane][q] = model.occupancy[256 * lane + q];
+    end
+    traffic(old_load ? MODE_UNIFORM : MODE_LOAD, old_load ? MODE_UNIFORM : MODE_LOAD);
+    model.require_change = 1;
     $display("FIGURE load_start_ns %0.1f", $realtime);
     for (int k = 0; k < CLASSES; k++)
       stage(k, 24 * k, k % 4, (8 + k) % pools);
     for (int k = 0; k < CLASSES; k++)
-      set_limit(1, (8 + k) % pools, 20000 + 3000 * k);
+      set_limit(1, (8 + k) % pools, old_load ? 20000 + 3000 * k : 20'hfffff);
     wait_core(200);
 
     pools_after_migration = 0;
@@ -1015,12 +1070,19 @@ module ab_tb;
       figure_sustained = real'(taken[window_end - 1] - taken[window_start - 1]) / real'(window_end - window_start);
     $display("FIGURE sustained_events_per_cycle %0.3f", figure_sustained);
     $display("FIGURE migration_cycles %0d", figure_migration_cycles);
-    if (model.swap_hi - model.swap_lo > 40)
-      fail($sformatf("the verdicts left the swap edge open over %0d edges", model.swap_hi - model.swap_lo + 1));
+    $display("workload: LOG_HIGH %0d and %0d, %0d and %0d changes logged, last read at S + %0d", last_log_high[0],
+             last_log_high[1], model.logged(0, model.order_start + last_cycles),
+             model.logged(1, model.order_start + last_cycles), model.last_read() - model.order_start);
+    if (model.swap_hi != model.swap_lo)
+      fail($sformatf("the swap edge was left open over %0d edges", model.swap_hi - model.swap_lo + 1));
 
     wait_core(500);
     $display("FIGURE load_end_ns %0.1f", $realtime);
     quiesce();
+    model.require_change = 0;
+    $display("workload: %0d events left an occupancy unchanged", model.unchanged);
+    if (model.unchanged > 0)
+      fail($sformatf("%0d events of the full load left an occupancy unchanged", model.unchanged));
     check_pools(1);
     check_register(ADDR_ERRORS);
   endtask
@@ -1320,22 +1382,25 @@ module ab_tb;
   endtask
 
   // A change taken at edge t before L is logged when its queue is read at
-  // t + 3 or earlier, and not when it is read at t + 6 or later. The charge is
-  // placed so that its queue is read two or three edges after it (logged) or
-  // six or seven (not logged).
+  // t + 3 or earlier. A read at t + 4 or later holds the change, and at t + 4
+  // and t + 5 the change is still in the lane. The charge is placed so that
+  // its queue is read three edges after it (logged) or four (copied from the
+  // lane), or failing that two or five.
   function automatic int place_single(int lane, int q, int near, bit logged);
-    for (int t = near - 9; t <= near + 1; t++) begin
-      int last;
-      int read;
-      int distance;
-      placed[lane].delete();
-      placed[lane][t] = charge(q, 5 + lane);
-      plan_placed(lane, q, last, read);
-      placed[lane].delete();
-      distance = read - t;
-      if (logged ? (distance == 2 || distance == 3) && t < last : distance == 6 || distance == 7)
-        return t;
-    end
+    int wanted[2];
+    wanted[0] = logged ? 3 : 4;
+    wanted[1] = logged ? 2 : 5;
+    foreach (wanted[w])
+      for (int t = near - 9; t <= near + 1; t++) begin
+        int last;
+        int read;
+        placed[lane].delete();
+        placed[lane][t] = charge(q, 5 + lane);
+        plan_placed(lane, q, last, read);
+        placed[lane].delete();
+        if (read - t == wanted[w] && (!logged || t < last))
+          return t;
+      end
     return NEVER;
   endfunction
 
@@ -1372,7 +1437,8 @@ module ab_tb;
           else
             placed[lane][t] = charge(q, 5 + lane);
           chosen[lane] = q;
-          $display("lane %0d: queue %0d charged at S + %0d, %s", lane, q, t, choose(logged, "logged", "not logged"));
+          $display("lane %0d: queue %0d charged at S + %0d, read at S + %0d, %s", lane, q, t,
+                   t == NEVER ? -1 : placed_read(lane, q), choose(logged, "logged", "not logged"));
         end
         place_pins();
         migrate_start_placed();
@@ -1382,28 +1448,43 @@ module ab_tb;
           if (last_log_high[lane] != logged)
             fail($sformatf("LOG_HIGH lane %0d is %0d after one change to queue %0d, which is %s", lane,
                            last_log_high[lane], chosen[lane], choose(logged, "logged", "not logged")));
+
+        // the new set holds each change once, whether copied or replayed
+        quiesce();
+        for (int lane = 0; lane < 2; lane++)
+          for (int field = FIELD_USED; field <= FIELD_RESERVED; field++)
+            check_register(pool_address(model.active, model.pool_of[model.active][chosen[lane] & 7], field));
       end
   endtask
 
-  // The last record of one lane held off: one to three dropped charges to its
-  // queue, placed so that the copy ends later than with the same events to an
-  // early queue of that bank. The hold-off of that one queue, and not the busy
-  // bank alone, then sets the end of the copy and so MIG_CYCLES, and nothing
-  // is logged.
-  function automatic bit holds_off(int lane, int q, int early, int pattern[$]);
-    int held_last;
-    int busy_last;
+  function automatic int placed_read(int lane, int q);
+    int last;
     int read;
+    plan_placed(lane, q, last, read);
+    return read;
+  endfunction
+
+  // The last record of one lane read while its own charges are in flight:
+  // one to three admitted charges to its queue, placed so that they move the
+  // end of the copy, the record is read four or five edges after one of them,
+  // and none is logged. The record then takes the change from the lane, and
+  // MIG_CYCLES must be exactly L + 4.
+  function automatic bit in_flight_last(int lane, int q, int free_last, int pattern[$], output int last);
+    int read;
+    bit near;
     placed[lane].delete();
     foreach (pattern[i])
-      placed[lane][pattern[i]] = charge(q, 127);
-    plan_placed(lane, q, held_last, read);
+      placed[lane][pattern[i]] = charge(q, 40);
+    plan_placed(lane, q, last, read);
     placed[lane].delete();
-    foreach (pattern[i])
-      placed[lane][pattern[i]] = charge(early, 127);
-    plan_placed(lane, q, busy_last, read);
-    placed[lane].delete();
-    return held_last > busy_last;
+    near = 0;
+    foreach (pattern[i]) begin
+      if (read - pattern[i] <= 3)
+        return 0;
+      if (read - pattern[i] <= 5)
+        near = 1;
+    end
+    return near && read == last && last != free_last;
   endfunction
 
   task automatic late_record_rounds();
@@ -1413,18 +1494,14 @@ module ab_tb;
     plan_copy(events, free_run, NEVER);
     for (int lane = 0; lane < 2; lane++) begin
       int q;
-      int early;
+      int last;
       int pattern[$];
       bit found;
       q = -1;
-      early = -1;
       for (int j = 0; j < 256; j++)
         if (free_run[lane].read_edge(j) == free_run[lane].last_read)
           q = j;
-      for (int j = 0; j < 256; j++)
-        if (free_run[lane].read_edge(j) < 20 && copy_lane::bank_of(j) == copy_lane::bank_of(q) && (j & 7) != 7)
-          early = j;
-      if ((q & 7) == 7 || early < 0)
+      if ((q & 7) == 7)
         fail("bench: no queue for the last record rounds");
       found = 0;
       placed[0].delete();
@@ -1438,21 +1515,29 @@ module ab_tb;
               pattern.push_back(first + 1 + gaps % 3);
             if (count == 3)
               pattern.push_back(pattern[1] + 1 + gaps / 3);
-            found = holds_off(lane, q, early, pattern);
+            found = in_flight_last(lane, q, free_run[lane].last_read, pattern, last);
           end
-      if (!found)
-        fail("bench: no events hold off the last record alone");
+      if (!found) begin
+        fail("bench: no charges move the last record into their own flight");
+        continue;
+      end
 
-      // the charges are dropped, so that nothing is logged
-      set_limit(model.active, model.pool_of[model.active][q & 7], 0);
       foreach (pattern[i])
-        placed[lane][pattern[i]] = charge(q, 127);
+        placed[lane][pattern[i]] = charge(q, 40);
       place_pins();
       migrate_start_placed();
       migrate_wait(result);
-      expect_result(result, RESULT_SWAP, "last record held off");
-      $display("lane %0d: last record, queue %0d, held off by %0d events from S + %0d: MIG_CYCLES %0d", lane, q,
-               pattern.size(), pattern[0], last_cycles);
+      expect_result(result, RESULT_SWAP, "last record read with its charges in flight");
+      $display("lane %0d: last record, queue %0d, charged %0d times from S + %0d, read at S + %0d: MIG_CYCLES %0d",
+               lane, q, pattern.size(), pattern[0], last, last_cycles);
+      if (model.last_read() != model.order_start + last)
+        fail($sformatf("bench: copy planned to end at S + %0d, model ends it at S + %0d", last,
+                       model.last_read() - model.order_start));
+      if (last_log_high[lane] != 0)
+        fail($sformatf("LOG_HIGH lane %0d is %0d with no change logged", lane, last_log_high[lane]));
+      quiesce();
+      for (int field = FIELD_USED; field <= FIELD_RESERVED; field++)
+        check_register(pool_address(model.active, model.pool_of[model.active][q & 7], field));
     end
   endtask
 
@@ -1634,8 +1719,9 @@ module ab_tb;
     wait_core(150);
     migrate(result);
     expect_result(result, RESULT_SWAP, what);
-    if (model.swap_hi - model.swap_lo > 4)
-      fail($sformatf("%s: the verdicts left the swap edge open over %0d edges", what, model.swap_hi - model.swap_lo + 1));
+    if (model.verdict_hi - model.verdict_lo > 4)
+      fail($sformatf("%s: the verdicts left the swap edge open over %0d edges", what,
+                     model.verdict_hi - model.verdict_lo + 1));
     wait_core(200);
     quiesce();
     check_register(pool_address(model.active, 1, FIELD_FREE));
@@ -1963,6 +2049,138 @@ module ab_tb;
     reg_write(ADDR_TIMEOUT, TIMEOUT_RESET);
     quiesce();
     check_pools(1);
+
+    steady_rounds();
+  endtask
+
+  // STEADY FLOW
+  // Events that never take one bank at every edge must let the copy end,
+  // however they meet its reads. From both resets, every class is staged in
+  // its own pool with minimum 0xFFFFF, so every charge is admitted, and each
+  // queue alternates a charge and a refund of 2 cells, so every event changes
+  // its occupancy. The start edge S is predicted from the time of the
+  // request, and the pattern runs from S - 20 at a chosen phase.
+  localparam int STEADY_QUEUE = 42;                       // class 2, bank 1
+  localparam int STEADY_ROTATION[5] = '{42, 58, 74, 50, 66};   // q, two more in bank 1, two in bank 0
+  localparam int STEADY_LEAD = 20;
+  localparam int STEADY_LONGEST = 275;     // three events to one queue every six or seven cycles
+
+  task automatic steady_setup();
+    int result;
+    quiesce();
+    fork
+      cfg_reset(CFG_RESET_MIN);
+      begin
+        wait (!rst_cfg_n);
+        core_reset(CORE_RESET_MIN);
+      end
+    join
+    watch_busy = 0;
+    wait_walk();
+    for (int q = 0; q < 256; q++)
+      steady_level[q] = 0;
+    for (int k = 0; k < CLASSES; k++)
+      stage(k, 20'hfffff, 0, k);
+    for (int set = 0; set < 2; set++)
+      limits_all(set, 20'hfffff);
+    migrate(result);
+    expect_result(result, RESULT_SWAP, "steady flow: profile installed");
+    reg_write(ADDR_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  // Edge k is the first core edge after clk_cfg edge c + 1, 10 ns after edge
+  // c. The simulator rounds the half period to whole ps, so the core edges
+  // are counted from the last one at the period measured between two.
+  longint core_edge_ps = 0;
+  longint core_period_ps = 0;
+
+  longint cfg_edge_ps = 0;
+
+  always @(posedge clk_core) begin
+    core_period_ps = now_ps() - core_edge_ps;
+    core_edge_ps = now_ps();
+  end
+
+  always @(posedge clk_cfg)
+    cfg_edge_ps = now_ps();
+
+  function automatic int predicted_start(longint request_ps);
+    longint after_ps;
+    after_ps = request_ps + 5000 + 10000;
+    return core_edge + int'((after_ps - core_edge_ps) / core_period_ps) + 1 + 4;
+  endfunction
+
+  task automatic steady_case(string name, int period, int phase);
+    int result;
+    int predicted;
+    int last;
+    longint request_ps;
+    logic [31:0] value;
+    bit completed;
+
+    // the request rises at the falling clk_cfg edge after next
+    quiesce();
+    status_before = {mig_busy, mig_done, mig_abort};
+    @(posedge clk_cfg);
+    request_ps = now_ps() + 15000;
+    predicted = predicted_start(request_ps);
+    steady_period = period;
+    steady_base = predicted - phase;
+    steady_from = predicted - STEADY_LEAD;
+    lane_mode[0] = MODE_STEADY;
+    @(posedge clk_cfg);
+    busy_rise_edge = -1;
+    busy_fall_edge = -1;
+    watch_busy = 1;
+    watch_reset = 0;
+    mig_first = core_edge;
+    write_begin(ADDR_CONTROL, 1, core_edge);
+    launch(1, ADDR_CONTROL, 1, 1);
+    collect(value, completed);
+    write_end(ADDR_CONTROL, 1, access_ack_edge);
+    if (!completed || !start_taken)
+      fail($sformatf("steady flow %s: start not taken", name));
+    if (start_edge != predicted)
+      fail($sformatf("bench: start edge %0d, predicted %0d", start_edge, predicted));
+
+    migrate_wait(result);
+    lane_mode[0] = MODE_OFF;
+    last = model.last_read();
+    $display("steady flow %s, phase %0d: last read at S + %0d, swap at S + %0d at the earliest, %0d changes logged",
+             name, phase, last == NEVER ? -1 : last - model.order_start, last == NEVER ? -1 : last + 4 - model.order_start,
+             model.logged(0, model.order_start + last_cycles));
+    $display("FIGURE steady_%s_phase%0d_cycles %0d", name, phase, last_cycles);
+    expect_result(result, RESULT_SWAP, $sformatf("steady flow %s, phase %0d", name, phase));
+    if (period != 5 && (last_cycles < IDLE_SWAP_CYCLES || last_cycles > STEADY_LONGEST))
+      fail($sformatf("steady flow %s, phase %0d: MIG_CYCLES %0d outside %0d to %0d", name, phase, last_cycles,
+                     IDLE_SWAP_CYCLES, STEADY_LONGEST));
+
+    quiesce();
+    foreach (steady_queues[i])
+      for (int field = FIELD_USED; field <= FIELD_RESERVED; field++)
+        check_register(pool_address(model.active, model.pool_of[model.active][steady_queues[i] & 7], field));
+  endtask
+
+  task automatic steady_rounds();
+    pools_after_migration = 0;
+    for (int family = 0; family < 3; family++) begin
+      int period;
+      string name;
+      steady_setup();
+      period = family == 0 ? 7 : family == 1 ? 6 : 5;
+      name = family == 0 ? "seven" : family == 1 ? "six" : "rotation";
+      steady_queues.delete();
+      if (family < 2)
+        steady_queues.push_back(STEADY_QUEUE);
+      else
+        foreach (STEADY_ROTATION[i])
+          steady_queues.push_back(STEADY_ROTATION[i]);
+      for (int phase = 0; phase < period; phase++)
+        steady_case(name, period, phase);
+    end
+    pools_after_migration = 1;
+    quiesce();
+    check_pools(1);
   endtask
 
   // DRAIN
@@ -1971,10 +2189,11 @@ module ab_tb;
   // by MIG_CYCLES. One edge is left for where MIG_CYCLES counts from.
   //
   // To aim a second start at the drain, the swap is made to follow a chosen
-  // edge. Lane 0 charges queue 34 in every other cycle, which the copy never
-  // reads while the charges run, then turns to class 3 queues in the other
-  // bank, which only the new set admits, so the swap comes a few cycles after
-  // the turn and the verdicts pin it. The first two rounds measure the cycles
+  // edge. Lane 0 charges queue 34 in every cycle, so the copy of its bank
+  // waits while the charges run, then turns to class 3 queues in the other
+  // bank, which only the new set admits. The copy of the first bank then
+  // ends a fixed number of cycles after the turn, the swap follows, and the
+  // verdicts pin it. The first two rounds measure the cycles
   // from a start request to the start and from the turn to the swap; only the
   // second counts, because in the first an older minimum can still admit
   // class 3 and delay the swap. Later rounds place the turn so that the second
@@ -1989,7 +2208,9 @@ module ab_tb;
     int settle;
     int aimed;
     int accepted;
+    int in_drain;
     latency = -1;
+    in_drain = 0;
     settle = -1;
     aimed = 0;
     accepted = 0;
@@ -1998,6 +2219,7 @@ module ab_tb;
     for (int round = 0; round < 9; round++) begin
       int request;
       int second_request;
+      int lead;
       int turn;
       int swap_lo;
       int swap_hi;
@@ -2016,24 +2238,26 @@ module ab_tb;
       stage(3, 0, 0, 3);
       queue_list[0].delete();
       queue_list[0].push_back(DRAIN_HOT_QUEUE);
-      queue_list[0].push_back(-1);
       traffic(MODE_ROTATE, MODE_OFF);
       migrate_start();
       request = access_request_edge;
       while (core_edge < model.start_last + 450)
         @(posedge clk_core);
 
-      // Second start, raised at the fourth falling edge of clk_cfg from here,
-      // and the turn that places the swap before it.
+      // Second start, raised far enough ahead for the turn that places the
+      // swap before it.
       second = round >= 2;
+      lead = 4;
+      if (second)
+        lead += int'($ceil(real'(settle - latency + 20) * core_period_ns / 10.0));
       @(negedge clk_cfg);
-      second_request = edge_at($realtime + 40.0);
+      second_request = edge_at($realtime + 10.0 * lead);
       turn = second_request;
       if (second) begin
         turn = second_request + latency - settle - (4 + round % 3);
         fork
           begin
-            repeat (3)
+            repeat (lead - 1)
               @(negedge clk_cfg);
             @(posedge clk_cfg);
             launch(1, ADDR_CONTROL, 1, 1);
@@ -2070,6 +2294,10 @@ module ab_tb;
         reg_read(ADDR_STATUS, value);
         aimed++;
         taken_now = value[2:0] != 0 || value[8];
+        $display("drain: second start at edge %0d, %0d to %0d edges after the swap, %0s", start_edge,
+                 start_edge - swap_hi, start_edge - swap_lo, choose(taken_now, "taken", "ignored"));
+        if (start_edge > swap_lo && start_edge - swap_hi < DRAIN_CYCLES)
+          in_drain++;
       end
       if (taken_now) begin
         // MIG_CYCLES of the first migration is gone, so the second is
@@ -2111,9 +2339,11 @@ module ab_tb;
       end
     end
     pools_after_migration = 1;
-    $display("drain: %0d starts aimed at the drain, %0d taken", aimed, accepted);
+    $display("drain: %0d starts aimed at the drain, %0d of them inside it, %0d taken", aimed, in_drain, accepted);
     if (latency < 0)
       fail("drain: the swap was not pinned, so no start could be aimed");
+    else if (in_drain == 0)
+      fail("drain: no start reached the core inside the drain");
     quiesce();
     check_pools(1);
   endtask
@@ -2761,12 +2991,123 @@ module ab_tb;
     reset_cut_sweep();
     reset_cut_set_b();
     reset_in_walk();
+    status_cut_rounds();
 
     quiesce();
     check_pools(1);
     check_register(ADDR_ERRORS);
     migrate(result);
     expect_result(result, RESULT_SWAP, "migration after core resets");
+  endtask
+
+  // STATUS WORD CUT BY A CORE RESET
+  // A migration ends, the core sends done or abort, and the core pin falls 10
+  // to 25 ns after the send, before mig_* take the word at the third clk_cfg
+  // edge after it. A migration without events swaps at S + 262 and one at
+  // TIMEOUT 127 aborts at S + 127, the phase is idle 8 cycles later, and the
+  // change is sent one cycle after that. The word sent must show, and stay
+  // through the reset until the core sends again 32 core cycles after it
+  // leaves reset. A clk_cfg reset before the start adds one resend, so that
+  // the later rounds meet the design's status toggle in its other state.
+  localparam int STATUS_SEND_LAG = 1;
+  localparam int STATUS_RESEND = 32;
+  localparam int STATUS_CUT_STEPS[4] = '{9, 14, 20, 12};   // core cycles from the send to the edge before the fall
+
+  task automatic status_cut_rounds();
+    foreach (STATUS_CUT_STEPS[round]) begin
+      int cycles;
+      int send_edge;
+      int steps;
+      bit timeout;
+      longint send_ps;
+      longint load_ps;
+      longint fall_ps;
+      logic [31:0] value;
+
+      core_reset(CORE_RESET_MIN);
+      watch_busy = 0;
+      wait_walk();
+      timeout = round % 2 == 1;
+      cycles = timeout ? 127 : IDLE_SWAP_CYCLES;
+      if (timeout)
+        reg_write(ADDR_TIMEOUT, cycles);
+      if (round >= 2) begin
+        cfg_reset(CFG_RESET_MIN);
+        wait_cfg(STATUS_SETTLE);
+      end
+      wait_cfg(4);
+      migrate_start();
+      send_edge = start_edge + cycles + DRAIN_CYCLES + STATUS_SEND_LAG;
+      wait (core_edge >= send_edge);
+      send_ps = core_edge_ps;
+      load_ps = cfg_edge_ps + 30000;
+
+      // the fall, at a falling core edge, before the load and at most 25 ns after the send
+      steps = STATUS_CUT_STEPS[round];
+      while (steps > 9 && send_ps + steps * core_period_ps + core_period_ps / 2 >= load_ps)
+        steps--;
+      // A wait on the clock edge sees core_edge before that edge's update.
+      while (core_edge < send_edge + steps - 2)
+        @(posedge clk_core);
+      fork
+        core_reset(CORE_RESET_MIN);
+        begin
+          wait (!rst_core_n);
+          fall_ps = now_ps();
+          if (mig_done || mig_abort)
+            fail("bench: mig_* took the end of the migration before the core reset");
+          $display("status: core pin falls %0.3f ns after the send of %0s%0s", real'(fall_ps - send_ps) / 1000.0,
+                   choose(timeout, "abort", "done"), choose(round >= 2, ", after an extra resend", ""));
+          if (fall_ps - send_ps < 10000 || fall_ps - send_ps > 25000)
+            fail($sformatf("bench: core pin falls %0d ps after the status send", fall_ps - send_ps));
+        end
+
+        // the word sent before the reset, from its load until the core can send again
+        begin
+          bit [2:0] wanted;
+          int samples;
+          bit wrong;
+          wanted = timeout ? 3'b001 : 3'b010;
+          samples = 0;
+          wrong = 0;
+          wait (!rst_core_n);
+          forever begin
+            @(negedge clk_cfg);
+            if (rst_core_n && core_edge > core_release_edge + 2 + STATUS_RESEND)
+              break;
+            if (now_ps() > load_ps) begin
+              samples++;
+              if ({mig_busy, mig_done, mig_abort} != wanted) begin
+                fail($sformatf("mig_busy, mig_done, mig_abort read %b%b%b %0d clk_cfg cycles after the send of %0s across a core reset, expected %03b",
+                               mig_busy, mig_done, mig_abort, (now_ps() - send_ps) / 10000, choose(timeout, "abort", "done"),
+                               wanted));
+                wrong = 1;
+                break;
+              end
+            end
+          end
+          if (samples < 4 && !wrong)
+            fail($sformatf("bench: mig_* sampled only %0d times across the core reset", samples));
+        end
+      join
+      watch_busy = 0;
+
+      // busy in the walk, then none of the three
+      wait (cfg_cycle >= core_release_cfg + STATUS_SETTLE);
+      @(negedge clk_cfg);
+      if ({mig_busy, mig_done, mig_abort} != 3'b100)
+        fail($sformatf("mig_busy, mig_done, mig_abort read %b%b%b in the walk after a core reset that cut the status of a %0s",
+                       mig_busy, mig_done, mig_abort, choose(timeout, "timeout", "swap")));
+      wait_walk();
+      wait_cfg(STATUS_SETTLE);
+      @(negedge clk_cfg);
+      if ({mig_busy, mig_done, mig_abort} != 3'b000)
+        fail($sformatf("mig_busy, mig_done, mig_abort read %b%b%b after the walk that followed a cut status of a %0s",
+                       mig_busy, mig_done, mig_abort, choose(timeout, "timeout", "swap")));
+      reg_read(ADDR_MIG_CYCLES, value);
+      if (value != 0)
+        fail($sformatf("MIG_CYCLES reads %0d after a core reset", value));
+    end
   endtask
 
   // EVENTS CUT BY A CORE RESET
