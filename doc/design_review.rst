@@ -594,3 +594,131 @@ none of it, and the tests were written from the text alone.
      - Open. The clean-checkout ``make signoff`` of the release 1.4 commit
        follows release 1.3's record, as a run of its own.
      - not run yet
+
+Release 1.5
+-----------
+
+Release 1.5 lays out revision 2 anew from a new RTL freeze, with two mends
+of the migration's RTL, and takes every target at the corner and load that
+the requirements set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lane 0 takes three events to one queue at edges t, t + 1 and t + 2
+       of every seven (or six) cycles, each changing its occupancy. The
+       scan held that queue off at t + 4 and t + 5 after each event, and its
+       bank was busy at t + 1 to t + 3, so the queue's row was never read
+       and every migration timed out. Five queues in rotation at full rate,
+       three of them in one bank, did the same.
+     - serious
+     - No queue is held off. A read at edge k takes the occupancy of the
+       lane's events in S5 and commit, whose writes the word misses, so
+       only a bank that is busy at every edge can keep a row from being
+       copied (Admission bank plan, Copy point; Admission bank interface,
+       Copy order).
+     - ``test=starve``: the three loads at every alignment to the start
+       (18 cases) swap, and time out on the RTL before the mend;
+       ``model/lane_pipeline.m``
+   * - S2
+     - A migration ends and the core flips the status toggle to 0. A core
+       reset 10 to 25 ns later cleared the status word with the toggle at
+       0, a change without a flip, which the ``clk_cfg`` side could load
+       while it settled.
+     - minor
+     - The word has no reset and the hold count restarts in reset, so the
+       word changes only with a flip and is held 32 core cycles after it
+       (plan, Clocks and resets). The crossing's reason says so.
+     - the RTL's ``status_word_with_flip`` assertion in every bench run;
+       it fails the ``reset_core`` run on the RTL before the mend
+   * - S3
+     - The static IR drop was judged at TT, 17.5 mV, where the requirement
+       sets 2.5% of 0.63 V at SS, 15.75 mV.
+     - minor
+     - The locked limits set the power corner to SS, and the documents
+       state the SS limit.
+     - the ``ir`` check of both sign-offs
+   * - S4
+     - The idle-to-full power ratio was measured at TT, where leakage is
+       far lower than at SS, 100 C.
+     - minor
+     - The power ratio script reads the SS libraries.
+     - ``make signoff``'s power ratio on both designs
+   * - S5
+     - The workload run dropped most charges near a full pool and refunded
+       only small queues, so its 287-cycle migration and the power figures
+       rested on a lighter load than full uniform load.
+     - minor
+     - The workload runs at the plan's full uniform load and fails when an
+       event leaves an occupancy unchanged.
+     - ``test=workload``, and its failing case with the old load
+
+Revision 2 was first planned as a metal-only fix of run kit8 with the
+spare cells, and its plan was reviewed as such. The two mends of S1 and S2
+change the scan engine and the lane's ports, so revision 2 is laid out anew
+with them, and no metal-only fix is built. The rows below stay for the
+patches in ``eco/``, which apply to commit ``ce2bfb2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A ``[frozen] layers`` list of the signal layers M1 to M7 holds
+       exactly the wires that the fix must change, so ``frozen`` fails on
+       the first spare input taken off its tie cell.
+     - serious
+     - For a metal-only fix, ``layers`` would name only the masks that stay
+       (M8, M9 and their vias at least). No metal-only fix is built.
+     - not run: no fix level exists
+   * - V2
+     - The fix's start database, kit8, had not been built when it was
+       planned.
+     - serious
+     - kit8 was built by release 1.3's clean run. Release 1.5 starts from
+       its own new layout instead.
+     - Release 1.3 clean-checkout sign-off; not needed for release 1.5
+   * - V3
+     - An incremental ``detailed_route`` after reconnecting the spares
+       also moves neighbours and clock trunks near the sequencer.
+     - serious
+     - For a metal-only fix, only the changed nets would be routed, with
+       every other net held as special wiring. No metal-only fix is
+       built.
+     - not run
+   * - V4
+     - The registers test kept "``TIMEOUT`` 0 aborts at once" and the old
+       ``ID``, so the bench failed on revision 2.
+     - serious
+     - The bench now holds revision 2's rules: ``TIMEOUT`` 0 with a swap at
+       262 and with a software abort, ``TIMEOUT`` 1 timing out at 1, a
+       starved migration at ``TIMEOUT`` 0 open for 3,500 cycles and then
+       aborted, and the new ``ID``.
+     - the bench on the RTL, synthesis and netlists of release 1.5 (the
+       sign-off's bench and gatesim checks); the same bench on revision 1's
+       two rules, where ``registers`` and ``starve`` fail
+   * - V5
+     - "The kit's extraction rules" would time the fix at the installed
+       capacitance, and the final stage swaps Vt, which is a resize.
+     - minor
+     - Release 1.5's kit-update ECO times every corner with the kit
+       update's rules, as every ECO run does. No metal-only fix is built.
+     - the ECO's sign-off configuration
+   * - V6
+     - With ``TIMEOUT`` 0 a core reset also ends a migration, which the
+       plan left out.
+     - minor
+     - Added to the interface (Expected length).
+     - interface text; the reset tests in mid-migration

@@ -622,15 +622,17 @@ Expected length
   263 or more (or 0 in revision 2), a migration takes exactly 262 core
   cycles from edge S to the swap (``MIG_CYCLES`` reads 262). With a
   ``TIMEOUT`` of 262 or less it ends by timeout, except for 0 in revision
-  2. Under full uniform load on both lanes a migration takes about 300 to
-  400 core cycles and logs about 140 to 170 deltas per lane. Only events
+  2. Under full uniform load on both lanes a migration takes about 370 to
+  420 core cycles and logs about 160 to 170 deltas per lane, of which at
+  most about 60 are pending at once. Only events
   that take one bank of a lane at every edge can keep a row from being
   copied. One queue with an event in every cycle does so for the other
   queues of its bank, so such a migration ends by timeout, and events that
   take one bank in every cycle hold back the replay of that bank's logged
-  changes in the same way. Any other load only lengthens the copy: three
-  events to one queue in every six or seven cycles give a swap after 262
-  to 275 cycles. In
+  changes in the same way. Any other load only lengthens the migration.
+  Three events to one queue in every six or seven cycles give a swap after
+  262 to 275 cycles, and five queues in rotation at full rate on one lane,
+  three of them in one bank, after about 420 to 440. In
   revision 2 with a ``TIMEOUT`` of 0 it stays in the copy phase until
   software aborts it or a core reset ends it.
 

@@ -333,7 +333,8 @@ wholly in the log.
 No queue is held off, so the scan can read any row at any edge at which its
 bank's read port is free. Only events that take one bank at every edge can
 keep a row of that bank from being copied. Three events to one queue in
-every six or seven cycles lengthen the copy by at most a few cycles.
+every six or seven cycles give a swap after 266 to 271 cycles in the
+bench's steady-flow cases, against 262 without events.
 
 Copy ends at the edge after the last shadow write of both lanes' scans. An
 event that samples the end at its edge 4 makes a direct write instead of an
@@ -427,33 +428,36 @@ needs 128 reads. Once one bank is done, the other advances only in the
 cycles in which the lane leaves it free. From the binomial distribution the
 expected length is 268.8 cycles for one lane and 274.4 cycles for the later
 of the two lanes, and the later lane is done within 304 cycles in 99% of
-migrations. The hold-off on queues in S4 and S5 costs nothing at this load,
-since the scan takes another queue of the same bank. With about three
-cycles from the last scan read to the end of copy, the copy phase takes
-about 275 to 280 cycles.
+migrations. With about three cycles from the last scan read to the end of
+copy, the copy phase takes about 275 to 310 cycles.
 
 Log. A commit is logged when its queue is already copied at its edge 4. The
 copied fraction rises about evenly from 0 to 1 during the copy, so a lane
-logs about half its events of that phase, about 140 deltas, against a log
-of 256. Overflow needs a copy of about 510 cycles at full load, nearly twice
-the expected length. ``LOG_HIGH`` reports the figure for every migration.
+logs about half its events of that phase, about 140 to 170 deltas. The
+replay takes them from the first one on (Replay). During the copy the scan
+writes one shadow bank in most cycles and the replay takes the other, so
+the deltas pending stay far below the log's 256 and grow only late in the
+copy, when most queues are copied. ``LOG_HIGH`` reports the most pending
+for every migration.
 
 Replay. From the end of copy every commit makes a direct write, which takes
 the write port of one shadow bank. A replay write can use only the other
 bank, so with one delta to choose from it goes in half the cycles. Either
 delta of a log word may go first. While both wait, one of them goes with a
 probability of 3/4, and the remaining one then with 1/2, which is 10/3
-cycles a word or 0.6 deltas a cycle. 140 deltas then take about 233 cycles.
-Deltas to queues that have turned ``fresh`` need no write, and more than
-half the queues are fresh by the end, so we plan with about 220 cycles.
+cycles a word or 0.6 deltas a cycle. The 40 to 60 deltas pending at the end
+of copy then take about 70 to 100 cycles, less where queues have turned
+``fresh``.
 
-Total. One cycle to clear the shadow totals, about 278 cycles of copy and
-about 220 of replay give about 500 cycles from the start to the swap,
-against the limit of 1,000. The workload run's ``migration_cycles`` figure
-is the measured value.
+Total. One cycle to clear the shadow totals, 275 to 310 cycles of copy and
+70 to 100 of replay give about 350 to 410 cycles from the start to the
+swap, against the limit of 1,000. The workload run measures 374 to 416
+cycles over seeds 1 to 6, with ``LOG_HIGH`` 37 to 62 a lane, and its
+``migration_cycles`` figure (seed 1, 385 cycles) is the one that sign-off
+reads.
 
 Timeout. ``TIMEOUT`` resets to 2048 cycles, the first power of two above
-four times the expected 500. A migration that the 1,000-cycle limit accepts
+four times the expected 400. A migration that the 1,000-cycle limit accepts
 is never cut short by it, and a migration starved by one hot queue ends
 within 2.4 us.
 
