@@ -28,8 +28,10 @@ xcheck:
 # the sign-off command in full on each with --record, and our own scripts,
 # each with its failing case, then the run record's figures. The ECO starts from the frozen run's final
 # database, so a change to the frozen design also remakes the ECO.
+# The frozen design is the clock-slew ECO (run frozen) of the flow's routed
+# run frozen_base.
 FROZEN_RUN ?= frozen
-FROZEN_ECO_FROM ?=
+FROZEN_ECO_FROM ?= frozen_base
 KIT_RUN ?= kit
 FROZEN_VARS = RUN=$(FROZEN_RUN) ECO_FROM=$(FROZEN_ECO_FROM)
 KIT_VARS = RUN=$(KIT_RUN) KIT_FROM=$(FROZEN_RUN) FROZEN_ECO_FROM=$(FROZEN_ECO_FROM)

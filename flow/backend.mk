@@ -15,15 +15,15 @@ VIEW_CORNERS = SS TT FF
 CTS_FILES = $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl scan_restitch.tcl scan_procs.tcl stage_report.tcl) \
   $(PROJECT_ROOT)/constraints/admission_bank_func.sdc
 ROUTE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl route_constraints.tcl global_route.tcl detail_route.tcl)
-FINAL_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl extract.tcl final.tcl final_report.tcl \
-  $(if $(KIT_FROM),kit_final.tcl))
+FINAL_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl extract.tcl eco.tcl eco_clock_slew.tcl final.tcl \
+  final_report.tcl $(if $(KIT_FROM),kit_final.tcl))
 VIEW_FILES = $(PROJECT_ROOT)/flow/views.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
 # An ECO run (ECO_FROM=run) starts from that run's routed database and
 # applies flow/eco.tcl; its final stage then follows as in any run.
 ECO_FROM ?=
 ECO_WORK = $(PROJECT_ROOT)/build/flow/$(ECO_FROM)
-ECO_FILES = $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_clock_slew.tcl)
+ECO_FILES = $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_clock_slew.tcl eco_clock_split.tcl kit_eco_procs.tcl)
 ROUTED = $(if $(KIT_FROM),$(FLOW_STAMPS)/kit.done,$(if $(ECO_FROM),$(FLOW_STAMPS)/eco.done,$(FLOW_STAMPS)/route.done))
 ROUTED_KEY = $(if $(KIT_FROM),$(FLOW_STAMPS)/kit.key,$(if $(ECO_FROM),$(FLOW_STAMPS)/eco.key,$(FLOW_STAMPS)/route.key))
 
@@ -59,9 +59,11 @@ $(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/cts.done FORCE
 $(FLOW_STAMPS)/final.key: $(ROUTED) FORCE
 	@$(call flow_key,cat $(ROUTED_KEY) $(FINAL_FILES) $(EXTRACT_RULES); $(call backend_section,FINISHING); echo '$(BACKEND_FILL)')
 
+# The ECO judges clock slew on the source run's extracted layout, so the
+# source is built to its final stage.
 $(FLOW_STAMPS)/eco.key: FORCE
-	$(MAKE) --no-print-directory route RUN=$(ECO_FROM) ECO_FROM=
-	@$(call flow_key,cat $(ECO_WORK)/stamps/route.key $(ECO_FILES); $(call backend_section,ECO))
+	$(MAKE) --no-print-directory final RUN=$(ECO_FROM) ECO_FROM=
+	@$(call flow_key,cat $(ECO_WORK)/stamps/final.key $(ECO_FILES); $(call backend_section,ECO))
 
 $(FLOW_STAMPS)/gds.key: $(FLOW_STAMPS)/final.done FORCE
 	@$(call flow_key,cat $(FLOW_STAMPS)/final.key; $(call flow_section,LATER STAGES))
@@ -94,13 +96,18 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
 	  ECO_IN=$(ECO_WORK)/results/asap7/admission_bank/base/5_2_route.odb \
 	  ECO_SPEF=$(ECO_WORK)/results/asap7/admission_bank/base/6_routed.spef \
 	  ECO_OUT=$(FLOW_RESULTS)/5_2_route.odb FUNC_SDC=$(FLOW_SDC) \
-	  ECO_EDITS="$(PROJECT_ROOT)/flow/eco_clock_slew.tcl" ECO_CLOCK_SLEW=$(call backend_variable,ECO_CLOCK_SLEW) \
+	  ECO_EDITS="$(PROJECT_ROOT)/flow/eco_clock_slew.tcl $(PROJECT_ROOT)/flow/eco_clock_split.tcl" \
+	  ECO_CLOCK_SLEW=$(call backend_variable,ECO_CLOCK_SLEW) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORTS_DIR=$(FLOW_WORK)/reports/asap7/admission_bank/base \
+	  PROJECT_ROOT=$(PROJECT_ROOT) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	  openroad -no_init -threads $(BACKEND_CORES) -exit $(PROJECT_ROOT)/flow/eco.tcl \
 	  > $(FLOW_WORK)/logs/asap7/admission_bank/base/5_4_eco.log 2>&1,eco)
 	touch $@
 
 # The final stage is the stock one split in three, so that extraction runs
-# in a session of its own (flow/extract.tcl says why).
+# in a session of its own (flow/extract.tcl says why). The clock drivers'
+# flavour swap also runs alone, at TT, the corner of the clock pin limit,
+# because the final report's session holds SS and FF.
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key
 	$(call flow_timed,$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc,fill)
 	$(call flow_timed,$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,density_fill)
@@ -108,6 +115,12 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key
 	  RCX_RULES=$(EXTRACT_RULES) \
 	  openroad -no_init -threads $(BACKEND_CORES) -exit $(PROJECT_ROOT)/flow/extract.tcl \
 	  > $(FLOW_WORK)/logs/asap7/admission_bank/base/6_0_extract.log 2>&1,extract)
+	$(call flow_timed,$(CORNER_LIBS) ECO_CORNER=TT ECO_LIB_FILES="$(call backend_variable,TT_LIB_FILES)" \
+	  ECO_IN=$(FLOW_RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_RESULTS)/6_routed.spef ECO_OUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	  FUNC_SDC=$(FLOW_SDC) ECO_EDITS="$(PROJECT_ROOT)/flow/eco_clock_slew.tcl" \
+	  ECO_CLOCK_SLEW=$(call backend_variable,FINAL_CLOCK_SLEW) \
+	  openroad -no_init -threads $(BACKEND_CORES) -exit $(PROJECT_ROOT)/flow/eco.tcl \
+	  > $(FLOW_WORK)/logs/asap7/admission_bank/base/6_0_clock_slew.log 2>&1,clock_slew)
 	$(call flow_timed,$(BACKEND) do-6_report,final)
 	touch $@
 

@@ -82,6 +82,9 @@ export ECO_CLOCK_SLEW = 55
 # FINISHING
 # Setup margin (ps) that the flavour swap on the routed layout works to.
 export FINAL_SETUP_MARGIN = 5
+# Clock pin slew (ps) at TT that the clock drivers' flavour swap on the
+# extracted layout works to, under the 60 ps limit.
+export FINAL_CLOCK_SLEW = 55
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
 
