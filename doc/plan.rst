@@ -669,6 +669,11 @@ gives all its sinks to nearer leaves is removed (Design review, F4).
 - No tree buffer drives a load more than 40 um away inside a gate's tree,
   and no trunk line runs more than 60 um between repeaters, so that every
   clock pin stays under the 60 ps slew limit at TT once routed.
+- The final stage of every run swaps a clock driver to its SLVT twin where
+  a routed clock pin sees more than 55 ps at TT. Where the driver has no
+  faster twin, the frozen design's clock-slew ECO splits its net: a second
+  driver of the same master on the same input net takes the farther half
+  of the loads, and only the changed nets are routed again.
 - The memory clock pins of the north row lie 32 um deep in their pin
   channels. The rows at each channel's end keep their rails and taps, and
   are blocked only while the global placer runs, so that each memory clock

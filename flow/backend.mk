@@ -23,7 +23,7 @@ VIEW_FILES = $(PROJECT_ROOT)/flow/views.tcl $(wildcard $(PROJECT_ROOT)/constrain
 # applies flow/eco.tcl; its final stage then follows as in any run.
 ECO_FROM ?=
 ECO_WORK = $(PROJECT_ROOT)/build/flow/$(ECO_FROM)
-ECO_FILES = $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_clock_slew.tcl eco_clock_split.tcl kit_eco_procs.tcl)
+ECO_FILES = $(addprefix $(PROJECT_ROOT)/flow/,eco.tcl eco_clock_slew.tcl eco_clock_split.tcl eco_procs.tcl)
 ROUTED = $(if $(KIT_FROM),$(FLOW_STAMPS)/kit.done,$(if $(ECO_FROM),$(FLOW_STAMPS)/eco.done,$(FLOW_STAMPS)/route.done))
 ROUTED_KEY = $(if $(KIT_FROM),$(FLOW_STAMPS)/kit.key,$(if $(ECO_FROM),$(FLOW_STAMPS)/eco.key,$(FLOW_STAMPS)/route.key))
 

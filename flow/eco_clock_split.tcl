@@ -4,7 +4,7 @@
 # half of its loads farther from the first. Both drivers hang on the first
 # one's input net, so the tree keeps its depth. Only the split nets and the
 # cells that the legaliser moves are routed again.
-source $::env(PROJECT_ROOT)/flow/kit_eco_procs.tcl
+source $::env(PROJECT_ROOT)/flow/eco_procs.tcl
 
 set before [net_signatures $block]
 set start_insts [dict create]

@@ -5,7 +5,7 @@
 FROZEN_ECO_FROM ?=
 KIT_WORK = $(PROJECT_ROOT)/build/flow/$(KIT_FROM)
 KIT_START = $(KIT_WORK)/results/asap7/admission_bank/base
-KIT_FILES = $(addprefix $(PROJECT_ROOT)/flow/,kit_eco.tcl kit_eco_procs.tcl)
+KIT_FILES = $(addprefix $(PROJECT_ROOT)/flow/,kit_eco.tcl kit_eco_procs.tcl eco_procs.tcl)
 KIT_OUTPUTS = $(addprefix $(KIT_PLATFORM)/,banned.txt dont_use.tcl setRC.tcl rcx_patterns.rules)
 
 $(FLOW_STAMPS)/kit.key: FORCE

@@ -18,6 +18,7 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(KIT_DONT_USE)
 set_dont_use $::env(KIT_FLOW_DONT_USE)
+source $::env(PROJECT_ROOT)/flow/eco_procs.tcl
 source $::env(PROJECT_ROOT)/flow/kit_eco_procs.tcl
 
 remove_fillers

@@ -661,6 +661,7 @@ if {$step eq "kit_start"} {
 
   # Fillers go first, as in the ECO, or the legaliser finds no room.
   set ::env(KIT_BANNED) [need_file [setting HOLD_KIT_BANNED]]
+  source [file join [file dirname [info script]] .. flow eco_procs.tcl]
   source [file join [file dirname [info script]] .. flow kit_eco_procs.tcl]
   remove_fillers
   set start_insts [dict create]
