@@ -27,7 +27,8 @@ xcheck:
 # Rebuilds the frozen design and the kit-update ECO to GDS and views, runs
 # the sign-off command in full on each with --record, and our own scripts,
 # each with its failing case, then the run record's figures. The ECO starts from the frozen run's final
-# database, so a change to the frozen design also remakes the ECO.
+# database, so a change to the frozen design also remakes the ECO. The
+# scripts run under -k, so that one miss does not hide the others.
 # The frozen design is the clock-slew ECO (run frozen) of the flow's routed
 # run frozen_base.
 FROZEN_RUN ?= frozen
@@ -57,7 +58,7 @@ signoff-frozen: frozen
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FROZEN_RUN) --record -j $(JOBS) --out build/signoff/$(FROZEN_RUN) || status=1; \
 	$(call signoff_timing_views,$(FROZEN_RUN)) || status=1; \
-	$(MAKE) signoff-scripts signoff-scripts-bad floorplan-check floorplan-check-bad xcheck $(FROZEN_VARS) || status=1; \
+	$(MAKE) -k signoff-scripts signoff-scripts-bad floorplan-check floorplan-check-bad xcheck $(FROZEN_VARS) || status=1; \
 	$(MAKE) run-figures $(FROZEN_VARS) || status=1; \
 	exit $$status
 
@@ -66,7 +67,7 @@ signoff-kit: kit
 	signoff run $(KIT_SIGNOFF_CONFIG) -D run=$(KIT_RUN) -D frozen=$(FROZEN_RUN) --record -j $(JOBS) \
 	  --out build/signoff/$(KIT_RUN) || status=1; \
 	$(call signoff_timing_views,$(KIT_RUN)) || status=1; \
-	$(MAKE) signoff-scripts kit-banned-check banned-cells-bad kit-floorplan-check $(KIT_VARS) || status=1; \
+	$(MAKE) -k signoff-scripts kit-banned-check banned-cells-bad kit-floorplan-check $(KIT_VARS) || status=1; \
 	$(MAKE) run-figures $(KIT_VARS) || status=1; \
 	exit $$status
 

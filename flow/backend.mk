@@ -192,8 +192,10 @@ power-ratio: $(FLOW_STAMPS)/final.done
 	$(CORNER_LIBS) SIM_JOBS=$(BACKEND_CORES) $(PROJECT_ROOT)/scripts/power_ratio.sh \
 	  $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_SPEF) $(SCRIPT_WORK)/power
 
-# Each script is seen to fail on a damaged input of its own.
-signoff-scripts-bad: power-ratio
+# Each script is seen to fail on a damaged input of its own. The power
+# ratio's failing case reads the activity that power-ratio leaves, which it
+# writes before it judges the ratio.
+signoff-scripts-bad:
 	$(CORNER_LIBS) $(PROJECT_ROOT)/tests/cases/clock_report_bad/run.sh $(FINAL_ODB) $(SCRIPT_WORK)/clock_report_bad
 	$(PROJECT_ROOT)/tests/cases/vt_share_bad/run.sh $(FINAL_ODB) $(SCRIPT_WORK)/vt_share_bad
 	SIM_JOBS=$(BACKEND_CORES) $(PROJECT_ROOT)/tests/cases/scan_shift_bad/run.sh $(FINAL_NETLIST) \
