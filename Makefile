@@ -35,6 +35,8 @@ FROZEN_RUN ?= frozen
 FROZEN_ECO_FROM ?= frozen_base
 KIT_RUN ?= kit
 FROZEN_VARS = RUN=$(FROZEN_RUN) ECO_FROM=$(FROZEN_ECO_FROM)
+# The floorplan check reads the placement, which the flow's own run holds.
+FROZEN_PLACED_RUN = $(or $(FROZEN_ECO_FROM),$(FROZEN_RUN))
 KIT_VARS = RUN=$(KIT_RUN) KIT_FROM=$(FROZEN_RUN) FROZEN_ECO_FROM=$(FROZEN_ECO_FROM)
 
 .PHONY: frozen kit signoff-frozen signoff-kit
@@ -58,7 +60,8 @@ signoff-frozen: frozen
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FROZEN_RUN) --record -j $(JOBS) --out build/signoff/$(FROZEN_RUN) || status=1; \
 	$(call signoff_timing_views,$(FROZEN_RUN)) || status=1; \
-	$(MAKE) -k signoff-scripts signoff-scripts-bad floorplan-check floorplan-check-bad xcheck $(FROZEN_VARS) || status=1; \
+	$(MAKE) -k signoff-scripts signoff-scripts-bad xcheck $(FROZEN_VARS) || status=1; \
+	$(MAKE) -k floorplan-check floorplan-check-bad RUN=$(FROZEN_PLACED_RUN) || status=1; \
 	$(MAKE) run-figures $(FROZEN_VARS) || status=1; \
 	exit $$status
 

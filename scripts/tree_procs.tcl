@@ -243,8 +243,30 @@ proc assign_tree_roles {} {
     }
     dict set role_of $name $role
   }
-  if {[llength $unplaced]} {
-    fail "[llength $unplaced] tree cells fit no role: [join [lrange $unplaced 0 9] {, }]"
+
+  # A second driver that the clock-slew ECO added takes the role of the
+  # driver whose input net it shares.
+  set left {}
+  foreach entry $unplaced {
+    set name [lindex $entry 0]
+    set twin ""
+    if {[string match clock_split_* $name]} {
+      set in [dict get $cells $name in]
+      dict for {other cell} $cells {
+        if {$other ne $name && [dict get $cell in] eq $in && [dict exists $role_of $other]} {
+          set twin $other
+          break
+        }
+      }
+    }
+    if {$twin eq ""} {
+      lappend left $entry
+    } else {
+      dict set role_of $name [dict get $role_of $twin]
+    }
+  }
+  if {[llength $left]} {
+    fail "[llength $left] tree cells fit no role: [join [lrange $left 0 9] {, }]"
   }
 }
 
