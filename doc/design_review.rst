@@ -591,9 +591,11 @@ none of it, and the tests were written from the text alone.
    * - K5
      - No clean-checkout run has given SIGNOFF PASS.
      - serious
-     - Open. The clean-checkout ``make signoff`` of the release 1.4 commit
-       follows release 1.3's record, as a run of its own.
-     - not run yet
+     - Not run. Release 1.5 replaced release 1.4's layouts with a new RTL
+       freeze before the run was made, and its own runs were made in one
+       clone moved along main, not from a clean checkout of one commit
+       (run record, Release 1.5 runs).
+     - open
 
 Release 1.5
 -----------

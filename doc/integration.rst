@@ -38,13 +38,14 @@ delay in its arcs, and the top balances its own tree to the ``clk_core`` pin
 with the view's figures. No phase relation between the two clocks is
 needed.
 
-The hand-off design's tree (run kit8) gives these latencies from the pin to
+The hand-off design's tree (run kit9) gives these latencies from the pin to
 the sinks. The routed figures are late arrivals from the project's clock
-report on the extracted layout, with the constraints' 5% derate. The Liberty view's
-figures are its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-a rising edge, each view written in a session with its corner alone.
+report on the extracted layout, with the constraints' 5% derate. The
+Liberty view's figures are its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on a rising edge at the smallest input slew,
+each view written in a session with its corner alone.
 
-.. list-table:: Clock latency of release 1.3 (ps, estimates: the memory clock pins count 25 fF each)
+.. list-table:: Clock latency of release 1.5 (ps, estimates: the memory clock pins count 25 fF each)
    :header-rows: 1
 
    * - Corner
@@ -52,23 +53,23 @@ a rising edge, each view written in a session with its corner alone.
      - ``clk_core``, Liberty view, min and max
      - ``clk_cfg``, Liberty view, min and max
    * - SS
-     - 235.6 to 279.5
-     - 204.4, 256.1
-     - 75.8, 88.5
+     - 239.9 to 283.5
+     - 208.4, 259.9
+     - 52.1, 64.4
    * - TT
-     - 182.2 to 213.3
-     - 161.3, 196.7
-     - 60.0, 70.6
+     - 185.9 to 215.0
+     - 163.8, 198.4
+     - 41.7, 52.3
    * - FF
-     - 149.0 to 178.7
-     - 133.9, 165.5
-     - 51.3, 60.7
+     - 152.1 to 185.6
+     - 135.2, 172.1
+     - 35.8, 45.7
 
-Release 1.2's views (run kit7) gave 208.2 and 261.5 ps at SS for
-``clk_core``, within 6 ps of these, and release 1.1's (run kit6) 209.4 and
-267.4 ps.
-Release 1.0's tree had 336 to 394 ps at SS from the pin to the sinks. A
-top built for release 1.0 must move its balance point by about 100 ps.
+Release 1.3's views (run kit8) gave 204.4 and 256.1 ps at SS for
+``clk_core``, within 4 ps of these, and 75.8 and 88.5 ps for ``clk_cfg``,
+whose root net release 1.5's clock-slew ECO split in two. Release 1.0's
+tree had 336 to 394 ps at SS from the pin to the sinks. A top built for
+release 1.0 must move its balance point by about 100 ps.
 
 Resets
 ------
@@ -251,8 +252,8 @@ to the logic, in the metal layers alone.
 Revisions
 ---------
 
-Revision 2 is planned as a metal-only fix of the hand-off layout and is
-not built yet. For software it changes two things.
+Revision 2 is the design of release 1.5, laid out anew. For software it
+changes these things (Admission bank interface, Revisions).
 
 - A ``TIMEOUT`` of 0 turns the migration timeout off, as 0 does in other
   register maps. In revision 1 it aborts every migration at once. With
@@ -261,10 +262,13 @@ not built yet. For software it changes two things.
   watch ``STATUS`` and abort a migration that does not end.
 - ``ID`` reads 0x4142_0208 in revision 2 and 0x4142_0108 in revision 1
   (8 pools). Software tells the revisions apart by bits 15:8.
+- A steady flow of events to one queue no longer keeps the migration from
+  ending, unless it takes one bank in every cycle.
+- After a core reset ``mig_*`` keep the word sent before the reset until
+  the core sends its status again, 32 core cycles after it leaves reset.
 
-The base layers, pins, outline, timing views and clock latency of
-revision 1 hold for revision 2 as far as the fix leaves them. Its own
-views and figures will be given when it is built.
+The outline, pins and base layers are those of revision 1. The timing
+views, clock latency and netlist are release 1.5's.
 
 Hand-off views
 --------------

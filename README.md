@@ -12,76 +12,82 @@ file macros. A late kit update (x1 flip-flops, x1 clock gates and AOI and OAI
 cells of seven or more inputs banned, 12% more wire capacitance on M1 to M5)
 is absorbed by ECO on the frozen design's signed-off database.
 
-![Standard cells by unit, run kit8](runs/kit8_units.png)
+![Standard cells by unit, run kit9](runs/kit9_units.png)
 
-The picture is the routed ECO layout of run kit8, the hand-off design.
-Lane 0's memories stand along the north edge and lane 1's along the south
-edge, with their pin channels between the pairs. The pool file fills the
-centre band, each lane's pipeline sits at the west end of its half, and the
-scan engines and replay logs fill the east. The yellow marks are the 54
-groups of spare cells. The clock tree of release 1.3 is in
-`runs/freeze8_clock_tree.png`: the seven unit clock gates are cloned into
-27 by region and fed from a spine and a tap for each region, and each leaf
-and inner buffer is sized to its load. The frozen design's units and scan
-chains, stitched leaf by leaf along the tree, are in
-`runs/freeze8_units.png` and `runs/freeze8_scan_chains.png`.
+The picture is the routed ECO layout of run kit9, the hand-off design of
+release 1.5. Lane 0's memories stand along the north edge and lane 1's
+along the south edge, with their pin channels between the pairs. The pool
+file fills the centre band, each lane's pipeline sits at the west end of
+its half, and the scan engines and replay logs fill the east. The yellow
+marks are the 54 groups of spare cells. The frozen design's units, clock
+tree and scan chains are in `runs/freeze9_units.png`,
+`runs/freeze9_clock_tree.png` and `runs/freeze9_scan_chains.png`.
 
-## Status: release 1.3 handed off, not signed off; release 1.4's bench landed
+## Status: release 1.5 (revision 2), both designs SIGNOFF PASS, not signed off (power ratio at SS)
 
-Release 1.3 is the ECO'd design of run kit8 and its hand-off views, made
-from the frozen design of run freeze8. Both are the runs of one
-`make -j2 signoff JOBS=6` from a fresh clone of commit `faeb3d4` with an
-empty `build/`, which ended in 4 h 52 min (run record, Release 1.3
-clean-checkout sign-off). Release 1.3 is **not signed off**: with its
-bench the sign-off's `mutants` check catches 24 of 30 mutants in the draw
-over all modules, against 26, and is open on both designs. Every other
-check passes, 27 on freeze8 and 28 on kit8, and kit8 meets every target
-of releases 1.1 to 1.3, clock network power (1.86 mW) and functional hold
-buffers (629 with the shared ones) among them.
+Release 1.5 is revision 2 laid out anew from a new RTL freeze (commit
+`9107c1e`, with the simulation-only check of `81c9ac2`). It carries
+revision 2's two rules (`TIMEOUT` 0 turns the timeout off, `ID` bits 15:8
+read 0x02) and mends two faults of the migration: a steady flow on one
+queue no longer starves the copy, and a core reset no longer changes the
+status word without a flip (Design review, Release 1.5). The frozen design
+is run freeze9: the flow's routed run (folder `frozen_base`) and a
+clock-slew ECO on it (folder `frozen`), which splits three clock nets
+whose pins exceeded 60 ps at TT. The hand-off design is run kit9, the
+kit-update ECO on freeze9.
 
-Release 1.4 states the copy order in the interface and holds the bench to
-it, with the RTL and every flow input unchanged (Design review, Release
-1.4). With release 1.4's bench, `make bench` at commit `629f244` catches
-27 of 30 and 19 of 20, and `mutants` passes. Release 1.4's own
-clean-checkout `make signoff`, which must show SIGNOFF PASS on both
-designs, has not been run yet, so no design is signed off.
+Both designs pass the sign-off command:
+`SIGNOFF PASS admission_bank: 28 passed` on freeze9 and
+`SIGNOFF PASS admission_bank_eco: 29 passed` on kit9. Release 1.5 is
+**not signed off**. The idle-to-full standard-cell power ratio, now
+judged at SS on the full uniform load, is 17.4% on both designs against
+15%, and two of our scripts' targets stand in `signoff/pending` (the
+power ratio and the setup margin before the final stage's swaps). The
+runs were also made in one clone moved along main, not by one
+clean-checkout `make signoff` of a single commit.
 
-Figures come from the frozen RTL (commit `d8f3376`) and from runs freeze8
-and kit8 of the clean-checkout run of commit `faeb3d4`, apart from the
-second mutants figure, which is release 1.4's `make bench`. Release 1.0's
-to 1.2's columns are in the runs table (Runs, Release 1.0 figures to
-Release 1.2 figures). A row that names another run says so.
+Figures come from runs freeze9 and kit9, built in one clone that moved
+along main and signed off at commits `ff84b8a` (freeze9) and `ef37f14`
+(kit9, and freeze9's scripts), whose differences touch only the sign-off
+targets and the clock figures (run record, Release 1.5 runs). Later
+commits change documents and run records only. Release 1.3's columns are in the runs
+table (Runs, Release 1.3 figures), and so are those of releases 1.0 to
+1.2. The IR drop and the idle-to-full power ratio are now judged at SS,
+0.63 V, 100 C, as the requirements set every target, and the workload run
+is the plan's full uniform load. The clock pin slew and clock network
+power rows are the project's own targets at TT.
 
-| Target | Limit | 1.3 frozen (freeze8) | 1.3 ECO (kit8) | Measured by |
+| Target | Limit | 1.5 frozen (freeze9) | 1.5 ECO (kit9) | Measured by |
 | --- | --- | --- | --- | --- |
 | Sustained events a cycle during a migration | 2.0 | 2.000 | same RTL | bench `test=workload` |
-| Migration under full uniform load | 1,000 cycles | 287 cycles | same RTL | bench `test=workload` |
+| Migration under full uniform load | 1,000 cycles | 385 cycles (seed 1; 374 to 416 over seeds 1 to 6) | same RTL | bench `test=workload` |
+| Steady flow on one queue, three events every six or seven cycles | a swap (review case of a steady flow) | swap after 266 to 271 cycles in all 13 phases | same RTL | bench `test=starve` |
 | Verdict latency | 6 cycles | 5 cycles | same RTL | every bench run |
 | Line and branch coverage | 90% | 99.76%, 99.66% | same RTL | signoff coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 24 of 30 (fails), 19 of 20; 27 of 30, 19 of 20 with release 1.4's bench | same RTL | signoff mutants |
-| Instances before scan | about 48,000 | 64,894 at 8 pools (corrected estimate, see the plan, Size) | same synthesis | synthesis of freeze2 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | same RTL | signoff mutants |
+| Instances before scan | about 48,000 | 63,780 cells synthesised | same synthesis | signoff size |
 | Die area, outline | at most 21,600 um2, 1.4:1 | 21,222 um2, 172.368 x 123.12 um, 1.400:1 | unchanged (frozen check) | signoff goals, floorplan check |
-| Utilisation at floorplan | 52% | 52.9% |  | floorplan check |
-| Instances, routed |  | 64,630 (702 spare and 54 tie cells among them) | 64,988 | stage figures |
-| Clock tree cells on `clk_core` (with the `clk_cfg` tree) | at most 620 (release 1.1) | 534 (559) | same tree | clock figures |
-| Latest `clk_core` sink at SS, on estimates after the tree | at most 300 ps (release 1.1) | 280.6 ps |  | clock figures |
-| `clk_core` latency at SS, routed |  | 229.7 to 270.2 ps | 235.6 to 279.5 ps | own clock report |
-| Sign-off setup at SS before any swap of the final stage | at least +18 ps (release 1.1) | +42.7 ps (no swap) | -3.0 ps, +19.0 ps after 70 swaps | final stage log |
-| Sign-off setup and hold, every mode and corner | 0 ps | +42.7 ps (func, SS), +10.8 ps (FF) | +19.0 ps (func, SS), +10.7 ps (FF) | signoff slack |
-| Skew within `clk_core`, SS / TT / FF | 80 ps; 70 ps at SS for release 1.1 | 40.5 / 29.5 / 29.4 ps | 43.9 / 31.0 / 29.7 ps | own clock report, both modes |
-| Clock pin slew at TT | 60 ps | 49.9 ps | 59.3 ps | own clock report |
-| SLVT share of instances | at most 28% | 13.6% | 13.7% | own script |
-| Clock network power, workload, TT | at most 2.0 mW (release 1.1) | 1.81 mW | 1.86 mW | power ratio script's report |
-| Standard-cell power at full load, SRAMs excluded | lower than release 1.0 by at least the clock saving | 10.13 mW (0.64 mW lower than freeze7) | 10.39 mW (0.61 mW lower than kit7) | own script |
-| Idle to full standard-cell power, SRAMs excluded | at most 15% | 6.4% (0.651 mW idle) | 6.4% (0.668 mW idle) | own script |
-| Hold buffers, shift / functional / both | at most 1,300 for shift; functional and both at most 1,100 (release 1.2) | 31 / 363 / 2 | 34 / 625 / 4 | clock figures, hold buffers by path |
+| Utilisation at floorplan | 52% | 52.2% |  | floorplan check |
+| Instances, routed |  | 63,637 (702 spare and 54 tie cells among them) | 64,099 | stage figures |
+| Clock tree cells on `clk_core` (with the `clk_cfg` tree) | at most 620 (release 1.1) | 453 (471) | same tree | clock figures |
+| Latest `clk_core` sink at SS, on estimates after the tree | at most 300 ps (release 1.1) | 282.9 ps |  | clock figures |
+| `clk_core` latency at SS, routed |  | 235.0 to 278.1 ps | 239.9 to 283.5 ps | own clock report |
+| Sign-off setup at SS before any swap of the final stage | at least +18 ps (release 1.1) | +0.4 ps routed before the clock-slew ECO, -1.7 ps after it (misses) | -25.7 ps routed, +5.0 ps after 112 cell and 6 flip-flop swaps | final stage log |
+| Sign-off setup and hold, every mode and corner | 0 ps | +7.1 ps (func, SS), +8.8 ps (hold) | +5.0 ps (func, SS), +5.5 ps (hold) | signoff slack |
+| Skew within `clk_core`, SS / TT / FF | 80 ps; 70 ps at SS for release 1.1 | 43.1 / 27.7 / 28.8 ps | 43.6 / 29.1 / 33.5 ps | own clock report, both modes |
+| Clock pin slew at TT | 60 ps | 56.7 ps (64.4 ps before the clock-slew ECO) | 59.5 ps | own clock report, signoff clocks |
+| SLVT share of instances | at most 28% | 16.6% | 16.7% | own script |
+| Clock network power, full uniform load, TT | at most 2.0 mW (release 1.1) | 1.93 mW | 1.98 mW | clock figures, power stage |
+| Standard-cell power at full uniform load, SRAMs excluded, SS |  | 10.05 mW | 10.32 mW | power ratio script |
+| Idle to full standard-cell power, SRAMs excluded, SS | at most 15% | 17.4% (1.752 mW idle), misses | 17.4% (1.797 mW idle), misses | power ratio script |
+| Hold buffers, shift / functional / both | at most 1,300 for shift; functional and both at most 1,100 (release 1.2) | 21 / 327 / 0 | 24 / 682 / 5 (363 added by the ECO, 332 of them from placement estimates at the old RC) | clock figures, hold buffers by path |
 | Spare cells | about one a hundred instances (release 1.2) | 702 in 54 groups, with 54 tie cells | same cells (frozen check) | floorplan check, spare cells |
 | Scan shift through every chain | all chains | all eight, 0 of 256 bits wrong | all eight, 0 of 256 bits wrong | own script |
 | Control outputs known after reset (four-state) | none unknown | none unknown | same RTL | `make xcheck` |
-| Static IR drop, VDD / VSS | 2.5% | 0.93% / 0.97% | 0.93% / 0.97% | signoff ir |
-| Banned cells in the netlist | none | 5,201 `SDFHx1` (kit as installed) | none | `make kit-banned-check` |
-| ECO changes |  |  | 5,272 cells resized (5,201 banned flip-flops and 70 setup swaps among them), 358 added, 0 removed, 13,161 nets rerouted | signoff frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `electrical` among them, mutants open | SIGNOFF OPEN: 28 checks pass, `frozen` and `electrical` among them, mutants open | `signoff run --record` |
+| Static IR drop at SS, VDD / VSS | 2.5% (15.75 mV) | 1.12% / 1.16% (7.06 / 7.33 mV) | 1.12% / 1.16% (7.07 / 7.33 mV) | signoff ir |
+| Banned cells in the netlist | none | 5,201 `SDFHx1` (kit as installed) | none in 64,509 instances | `make kit-banned-check` |
+| ECO changes |  | clock-slew ECO: 3 clock nets split, 3 cells added, 9 nets rerouted | 5,218 cells resized (5,201 banned flip-flops among them), 462 added, 0 removed, 11,738 nets rerouted; 0 changes to ports, pins, outline and logic | ECO logs, signoff frozen |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | SIGNOFF PASS: 29 checks pass, `frozen` among them | `signoff run --record` |
 
 Flat timing across a hierarchy does not apply: the bank is a single flat
 level.
@@ -94,94 +100,87 @@ memory at 2 mW, and power counts the memory only as its Liberty view states.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d8f3376` (rtl/ and the memory model in sim/).
-A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. The kit update needs no RTL or test
-change. Revision 2 (the `TIMEOUT` 0 rule and the new `ID`) is made as
-patches in `eco/`, which `make fix-sources` applies to a copy under
-`build/fix`; the frozen RTL and bench stay as they are.
+Release 1.5's RTL is frozen at commit `9107c1e` (rtl/ and the memory model
+in sim/); commit `81c9ac2` adds a check that synthesis skips, and the
+netlist is the same. Releases 1.0 to 1.4 were frozen at `d8f3376`. A later
+RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit. The kit update needs no RTL or test change.
+The patches and make targets of the metal-only fix that revision 2 was
+first planned as (`eco/`) are no longer built or run in CI; they apply to
+the tree of commit `ce2bfb2`, where `make fix-sources` and
+`make fix-bench-quick` ran them.
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification (Admission bank interface, Admission bank plan), review
-  table (Design review, with the later changes, the release 1.1 clock tree
-  and release 1.2) and integration notes.
-- Murphi models of the migration protocol and of one lane's pipeline, each
-  with deliberate faults that they catch (Migration protocol models).
-- The clock tree by region (plan, Clock tree), chosen over twelve trials on
-  freeze4's placement (run record, Clock tree trials).
-- Release 1.2's changes, judged at the tree stage and global route on
-  freeze6's placement before the full run (run record, Release 1.2 trials):
-  - every `scan_in` port has a buffer of its own, and the frozen design
-    passes `electrical` (finding H1);
-  - the chains are stitched again along the tree and the scan inputs are
-    repaired at a hold margin of 12 ps: 34 shift hold buffers on freeze7
-    against 4,012 on freeze6 (H2, plan, Scan chains);
-  - 702 spare cells in 54 groups, fixed, tied, off the chains, for a
-    metal-only fix after hand-off (H4, plan, Spare cells);
-  - the final stage's key digests the extraction rules' content (H5);
-  - the ECO repairs hold once more on the legal placement (H6);
-  - review findings F1 (clone enables repaired in the tree stage) and F4
-    (emptied leaves removed).
-- `make signoff` from a fresh clone with an empty `build/`, at the release
-  commit: release 1.2 in 3 h 57 min, release 1.3 in 4 h 52 min (run
-  records, Release 1.2 and Release 1.3 clean-checkout sign-off). The
-  second build of freeze8 repeats the first to the byte.
-- Our own scripts run in `make signoff` on both runs, each with a failing
-  case in `tests/cases/`, followed by the run record's figures (clock,
-  tree driver and hold figures). `runs/signoff.csv` is recorded from
-  freeze8 and kit8.
-- Release 1.3's changes, judged on freeze7's placement before the full
-  run (run record, Release 1.3 trials) and built in freeze8 and kit8:
-  - leaf and inner tree buffers sized to their load, and each master swap
-    estimated again: clock network power 1.81 mW on freeze8 and 1.86 mW
-    on kit8, against 2.39 and 2.43 mW on release 1.2 (finding J1);
-  - functional hold repaired at 15 ps, derived from freeze7's fall to the
-    extracted layout, with the kit's delay cells: 363 functional and 2
-    shared hold buffers on freeze8 and 625 and 4 on kit8, against 1,214
-    and 2 on freeze7 (J2, plan, Hold margin);
-  - every miss that the README lists has its pending row (J3); the
-    clock power and hold buffer rows are removed, since kit8 meets both.
-- Release 1.4's specification and bench (Design review, Release 1.4, K1
-  to K4): the interface states the copy order and the register access
-  edges, read against the RTL by a reviewer who wrote none of it; the
-  model follows the order, and new rounds of `registers` and `replay`
-  written from the text catch mutants 4, 20 and 27. Mutants 27 of 30 and
-  19 of 20, and the `mutants` pending row is removed.
+  table (Design review, with every later release), integration notes,
+  and the Murphi models of the migration protocol and of one lane's
+  pipeline, each with deliberate faults that they catch (Migration
+  protocol models).
+- Release 1.5's design faults (Design review, Release 1.5):
+  - S1: a steady flow no longer starves the copy. The scan takes the
+    occupancy of the lane's events in S5 and commit instead of holding
+    their queue off. The 18 steady-flow cases of `starve` swap and time out
+    on the RTL before the mend, and the lane model checks the copy point,
+    with faults for missing, partial and misordered forwarding.
+  - S2: the status word changes only with a flip of its toggle, also in a
+    core reset. The RTL's `status_word_with_flip` assertion and four
+    `reset_core` rounds fail on the RTL before the mend.
+  - Revision 2's rules (`TIMEOUT` 0, `ID`) are in the RTL and the bench,
+    and the bench fails on revision 1's rules.
+- Release 1.5's checks at the required corner and load (S3 to S5): the
+  `ir` check at SS with the locked `[power] corner`, the power ratio at
+  SS, and the workload at full uniform load, which fails when an event
+  leaves an occupancy unchanged (its old load stays as the failing case).
+- Release 1.5's documents: the interface's copy order without hold-off,
+  status timing and `clk_cfg` range (85 to 100 MHz), the plan's copy
+  point, migration time and status timing, and the integration notes.
+- freeze9 gives SIGNOFF PASS (run record, Release 1.5 runs), after a
+  clock-slew ECO that splits three clock nets. kit9 gives SIGNOFF PASS with the `frozen` check's 0 changes to ports, pins, pin order, outline and logic.
+- Our own scripts run in `make signoff` on both designs, each with a
+  failing case in `tests/cases/`, followed by the run record's figures.
+  They run under `-k`, so one miss hides no other.
 
 Open:
 
-- Release 1.4's clean-checkout `make signoff` (K5), which must give
-  SIGNOFF PASS on `admission_bank` and `admission_bank_eco`. Until it runs,
-  the recorded sign-offs are release 1.3's, OPEN on mutants.
-- Revision 2, the metal-only fix of the `TIMEOUT` 0 rule with the spare
-  cells: only the RTL and bench patches in `eco/` exist, with the patched
-  bench passing on the patched RTL and each new case failing on the
-  unpatched RTL (`make fix-bench-quick`). The interface and integration
-  notes state both revisions, and the plan's Revision 2 section gives a
-  mapping onto 22 spare cells found on kit8's database, not yet reviewed,
-  routed or timed. The layout ECO script, its sign-off level and its
-  record are not started.
+- The idle-to-full power ratio at SS: 17.4% on freeze9 and kit9 against
+  15%. 1.35 mW of freeze9's 1.75 mW idle figure is leakage, which alone is
+  13.4% of full load at SS, 100 C. Leakage recovery (swapping cells with
+  setup slack back to RVT) has not been tried. Releases 1.0 to 1.4
+  measured the ratio at TT on a lighter load.
+- The setup margin before the final stage's swaps: +0.4 ps routed on
+  freeze9's flow run against the plan's +18 ps for the kit update. kit9
+  still closed at +5.0 ps, after 112 cell and 6 flip-flop swaps.
+- A clean-checkout `make signoff` of one release 1.5 commit (Design
+  review, K5). Its stages were built and signed off in one clone, with
+  the frozen design's base run renamed once (run record, Release 1.5
+  runs).
 
 Weaknesses and watch items, not misses:
 
-- Clock pin slew at TT on kit8 is 59.3 ps against 60 ps, at one flop of
-  lane 0's scan engine. The leaf drivers are sized on the installed
-  capacitance, and the ECO does not size the tree (run record, Release
-  1.3 clean-checkout sign-off).
-- The kit ECO's hold repair runs on placement estimates and adds buffers
-  that the extracted layout does not need (225 of kit8's 267), and it puts
-  a port buffer ahead of each of 84 input port delay cells.
-- The functional hold repair at global route still uses `BUFx2`, because
-  ORFS sets the don't-use list again there. The 15 ps functional margin
-  rests on freeze7's figures.
+- kit9's clock pin slew at TT is 59.5 ps against 60 ps, at lane 1's
+  replay flop behind the split driver `clock_split_1`, which has no
+  faster twin; the kit ECO does not size or split the tree.
+- Setup closes by flavour swaps of the final stage: +7.1 ps on freeze9
+  and +5.0 ps on kit9. The worst path runs from `active_set` through the
+  record word select to the scan's new split.
+- The lane model's liveness check does not catch the steady-flow
+  starvation that S1 mends; a pattern that does also gives a second
+  failure to one of its faults, so it was left out (Migration protocol
+  models). The bench's steady-flow cases catch it.
+- The bench's "queues ahead of the copy" rounds of `replay` now mostly
+  log their charges and copy about one charge a lane in flight, so the
+  copy from the lane rests mainly on the single-charge and last-record
+  rounds (Admission bank testbench).
+- The kit ECO's hold repair runs on placement estimates, and it puts a
+  port buffer ahead of each input port delay cell. The functional hold
+  repair at global route still uses `BUFx2`, because ORFS sets the
+  don't-use list again there.
 - Review findings F2 (root and first spine repeater over the slew target
-  on estimates, warned by the tree stage) and F3 (memory clock pins early
-  on estimates) stay (Design review, Release 1.1 clock tree, J4).
-- The kit update's runs freeze4 and kit4 were not rebuilt; their figures
-  are release 1.0's records.
+  on estimates) and F3 (memory clock pins early on estimates) stay
+  (Design review, Release 1.1 clock tree, J4).
 
 ## Tools
 
@@ -208,7 +207,7 @@ floorplan and scan check (and its failing case), and the four-state check.
 | --- | --- |
 | `make synth floorplan place` | front end, in `build/flow/$(RUN)` (default `base`) |
 | `make cts route final gds views` | back end and hand-off views of `$(RUN)` |
-| `make frozen` | the frozen design to GDS and views, in `build/flow/frozen` |
+| `make frozen` | the frozen design to GDS and views: the flow in `build/flow/frozen_base`, then the clock-slew ECO in `build/flow/frozen` |
 | `make kit-platform` | the kit update's variant platform, in `build/kit_update` |
 | `make kit` | the kit-update ECO on the frozen design's final database, to GDS and views, in `build/flow/kit` |
 | `make signoff` | both of the above, the full `signoff run` with `--record` on each, and our own scripts with their failing cases (hours; outside CI); with `-j2` the frozen design's sign-off runs beside the ECO |
@@ -218,12 +217,11 @@ floorplan and scan check (and its failing case), and the four-state check.
 | `make scan-link-figures RUN=run` | shift hold of every scan link before repair, by the common point of its clock paths, on the tree stage's database |
 | `make banned-cells NETLIST=file` | fails on any banned cell in a netlist |
 | `make pictures RUN=run` | pictures of the units with the spare cells, of the clock tree and of the scan chains |
-| `make gds RUN=new ECO_FROM=run` | clock-slew ECO stage (`flow/eco.tcl`) on the routed database of `run` |
+| `make gds RUN=new ECO_FROM=run` | clock-slew ECO stage (`flow/eco.tcl`: flavour swap, then load split with incremental routing) on the routed database of `run` |
 | `make model` | both Murphi models (rumur) |
 | `make model-faults` | each deliberate model fault must fail |
 | `make xcheck` | four-state Icarus check of the control outputs after reset |
-| `make fix-sources` | revision 2's RTL and bench: the patches in `eco/` applied to a copy in `build/fix/src` |
-| `make fix-bench-quick` | the patched bench's twelve runs on the patched RTL, in `build/fix/bench` |
+| `scripts/run_bench.sh . DIR` | the bench's runs of `design.json` on the RTL, built with Verilator in `DIR`, for quick runs outside the sign-off |
 
 Stages rerun when the content of their inputs changes. `build/` holds every
 result and may be a link to another disk.
