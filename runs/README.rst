@@ -350,7 +350,7 @@ a typical view only, so every figure that includes its paths is an estimate.
      - 8,246 cells
      - Release 1.3 clean-checkout sign-off
    * - freeze9 base (folder ``frozen_base``)
-     - ``9107c1e``, flow of ``ec1cea0``
+     - ``9107c1e``, flow of ``9107c1e`` to detailed route, final stage of ``ff84b8a``
      - GDS, full sign-off: SIGNOFF FAIL (clocks, 62.2 ps at TT)
      - -94.8 placed, +30.4 after the tree, +15.6 at global route, +0.4 routed, +8.3 after 9 swaps
      - 0
