@@ -142,6 +142,8 @@ Closed:
 - Our own scripts run in `make signoff` on both designs, each with a
   failing case in `tests/cases/`, followed by the run record's figures.
   They run under `-k`, so one miss hides no other.
+- `.ci/run` passed in a fresh clone of `ef37f14` with an empty HOME, in
+  831 s.
 
 Open:
 
