@@ -85,7 +85,8 @@ described in Migration protocol model.
      - serious
      - A transfer takes effect once its request has passed the core's
        synchroniser. No request reaches the core while the ``clk_cfg`` side
-       is in reset. Software reads back after either reset.
+       is in reset. Software reads back after a ``clk_cfg`` reset; a core
+       reset clears every register (Admission bank interface, Resets).
      - ``test=reset_cfg``, ``test=reset_core`` (each reset alone in every
        cycle of a read and of a write, then an access in the first cycle
        after the reset ends)
@@ -197,9 +198,9 @@ software abort and the log overflow.
 The same check found these parts of the plan sound: the outline arithmetic,
 the pin counts, the five-cycle verdict latency with the 530 ps and 590 ps
 port paths from registers at the west end, the one-cycle accumulate of four
-deltas, the 256-entry log against about 140 deltas, the copy point for reads
-clear of commits, the skipping of ``fresh`` queues against direct writes,
-the scan chains split by clock, and the x2 replacements of the ECO.
+deltas, the 256-entry log against about 130 to 170 deltas, the copy point
+for reads clear of commits, the skipping of ``fresh`` queues against direct
+writes, the scan chains split by clock, and the x2 replacements of the ECO.
 
 Later changes
 -------------

@@ -94,13 +94,17 @@ Resets
 - Both pins may be asserted and released at any time, because each goes
   through a two-flop synchroniser in its own domain. Both clocks must run
   during a reset.
-- Either reset may be applied alone. A transfer on the register port takes
-  effect once its request has passed the core's synchroniser, whatever
-  reset follows, so software reads back its last write after a reset of
-  either domain, except a ``STAGING`` or ``CONTROL`` write presented again
-  after a core reset, which lands in the initialisation walk and is refused
-  or ignored. After a core reset a pending access completes and may be
-  done twice.
+- Either reset may be applied alone. After a ``clk_cfg`` reset software
+  reads back its last write: a transfer takes effect once its request has
+  passed the core's synchroniser.
+- A core reset returns every register to its reset value, including one
+  that the core wrote just before the reset, whose ``cfg_ack`` can still
+  rise after ``rst_core_n`` falls. Software that must keep a setting
+  writes it again after the initialisation walk. An access whose
+  ``cfg_ack`` has not risen when the core leaves reset completes then and
+  may be done twice; its write reads back, except a ``STAGING`` or
+  ``CONTROL`` write, which lands in the initialisation walk and is refused
+  or ignored.
 - Charges during the initialisation walk are dropped and refunds ignored.
   ``mig_busy`` is 1 until the walk ends.
 - A ``clk_cfg`` reset has no effect on events, verdicts or a migration.

@@ -623,18 +623,18 @@ Expected length
   cycles from edge S to the swap (``MIG_CYCLES`` reads 262). With a
   ``TIMEOUT`` of 262 or less it ends by timeout, except for 0 in revision
   2. Under full uniform load on both lanes a migration takes about 370 to
-  420 core cycles and logs about 160 to 170 deltas per lane, of which at
-  most about 60 are pending at once. Only events
-  that take one bank of a lane at every edge can keep a row from being
-  copied. One queue with an event in every cycle does so for the other
-  queues of its bank, so such a migration ends by timeout, and events that
-  take one bank in every cycle hold back the replay of that bank's logged
-  changes in the same way. Any other load only lengthens the migration.
-  Three events to one queue in every six or seven cycles give a swap after
-  262 to 275 cycles, and five queues in rotation at full rate on one lane,
-  three of them in one bank, after about 420 to 440. In
-  revision 2 with a ``TIMEOUT`` of 0 it stays in the copy phase until
-  software aborts it or a core reset ends it.
+  420 core cycles and logs about 130 to 170 deltas per lane, of which at
+  most about 60 are pending at once. Only events that take one bank of a
+  lane at every edge can keep a row from being copied. One queue with an
+  event in every cycle does so for the other queues of its bank, so such a
+  migration ends by timeout, and events that take one bank in every cycle
+  hold back the replay of that bank's logged changes in the same way. Any
+  other load only lengthens the migration. Three events to one queue in
+  every six or seven cycles give a swap after 262 to 275 cycles, and five
+  queues in rotation at full rate on one lane, three of them in one bank,
+  after about 340 to 480 cycles, depending on the queues. In revision 2
+  with a ``TIMEOUT`` of 0 it stays in the copy phase until software aborts
+  it or a core reset ends it.
 
 Initialisation walk
   After a core reset the phase is 1 for 130 core cycles while every active
@@ -686,16 +686,18 @@ the reset through its own synchroniser.
 A reset of one domain alone follows these rules.
 
 - A transfer takes effect once its request has passed the ``clk_core``
-  synchroniser, whatever reset follows. Software reads back after either
-  reset, except a ``STAGING`` or ``CONTROL`` write presented again after a
-  core reset, which lands in the initialisation walk and is refused or
-  ignored.
+  synchroniser, whatever ``clk_cfg`` reset follows. Software reads back
+  after a ``clk_cfg`` reset.
 - While the ``clk_cfg`` side is in reset, ``cfg_ack`` is 0 and no request
   reaches the core.
-- While the core is in reset, a pending request waits. When the core leaves
-  reset, a ``cfg_req`` that is still 1 and not yet acknowledged is presented
-  again and completes. An access that the core had already done before its
-  reset is then done a second time.
+- A core reset clears every register, a write that the core has done
+  before the reset included, even when ``cfg_ack`` rises after
+  ``rst_core_n`` falls. While the core is in reset, a pending request
+  waits. A ``cfg_req`` that is still 1 and not yet acknowledged when the
+  core leaves reset is presented again and completes, and its write reads
+  back, except a ``STAGING`` or ``CONTROL`` write, which lands in the
+  initialisation walk and is refused or ignored. An access that the core
+  had already done before its reset is then done a second time.
 - The core sends the status word again whenever either domain leaves reset,
   so ``mig_busy``, ``mig_done`` and ``mig_abort`` are right within 13
   ``clk_cfg`` cycles after either reset pin rises.

@@ -433,7 +433,7 @@ copy, the copy phase takes about 275 to 310 cycles.
 
 Log. A commit is logged when its queue is already copied at its edge 4. The
 copied fraction rises about evenly from 0 to 1 during the copy, so a lane
-logs about half its events of that phase, about 140 to 170 deltas. The
+logs about half its events of that phase, about 130 to 170 deltas. The
 replay takes them from the first one on (Replay). During the copy the scan
 writes one shadow bank in most cycles and the replay takes the other, so
 the deltas pending stay far below the log's 256 and grow only late in the
@@ -520,10 +520,12 @@ last-seen flip-flop have no reset, so they follow the toggle during a
 ``clk_cfg`` reset and see the flip that the core sends when that reset
 ends. Each domain's out-of-reset state is synchronised into the other. The
 ``clk_cfg`` side presents its request to the core only while it sees the
-core out of reset. A request that is up across a core reset is therefore
-withdrawn and presented again when the core leaves reset. The core never
-waits for a ``cfg_req`` that the requester holds high, and an access that
-it had done before its reset is then done a second time.
+core out of reset. A request whose acknowledge the ``clk_cfg`` side has not
+seen when it sees the core in reset is therefore withdrawn and presented
+again when the core leaves reset. One whose acknowledge it sees first
+ends, and the core reset clears what it wrote. The core never waits for a
+``cfg_req`` that the requester holds high, and an access that it had done
+before its reset is then done a second time.
 
 Status timing. The core changes its status word only at an edge at which it
 flips the toggle, and then holds both for 32 core cycles (37.6 ns). The
