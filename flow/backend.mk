@@ -16,7 +16,7 @@ CTS_FILES = $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl scan_restitch
   $(PROJECT_ROOT)/constraints/admission_bank_func.sdc
 ROUTE_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl route_constraints.tcl global_route.tcl detail_route.tcl)
 FINAL_FILES = $(addprefix $(PROJECT_ROOT)/flow/,read_constraints.tcl extract.tcl eco.tcl eco_clock_slew.tcl final.tcl \
-  final_report.tcl $(if $(KIT_FROM),kit_final.tcl))
+  final_report.tcl $(if $(KIT_FROM),kit_final.tcl leakage_recovery.tcl))
 VIEW_FILES = $(PROJECT_ROOT)/flow/views.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 
 # An ECO run (ECO_FROM=run) starts from that run's routed database and
@@ -107,7 +107,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key
 # The final stage is the stock one split in three, so that extraction runs
 # in a session of its own (flow/extract.tcl says why). The clock drivers'
 # flavour swap also runs alone, at TT, the corner of the clock pin limit,
-# because the final report's session holds SS and FF.
+# because the final report's session holds SS and FF. In the kit-update ECO
+# the leakage recovery follows, alone at SS, the corner of its setup slack.
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key
 	$(call flow_timed,$(BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc,fill)
 	$(call flow_timed,$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc,density_fill)
@@ -121,6 +122,12 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key
 	  ECO_CLOCK_SLEW=$(call backend_variable,FINAL_CLOCK_SLEW) \
 	  openroad -no_init -threads $(BACKEND_CORES) -exit $(PROJECT_ROOT)/flow/eco.tcl \
 	  > $(FLOW_WORK)/logs/asap7/admission_bank/base/6_0_clock_slew.log 2>&1,clock_slew)
+	$(if $(KIT_FROM),$(call flow_timed,$(CORNER_LIBS) ECO_CORNER=SS ECO_LIB_FILES="$(call backend_variable,SS_LIB_FILES)" \
+	  ECO_IN=$(FLOW_RESULTS)/6_1_fill.odb ECO_SPEF=$(FLOW_RESULTS)/6_routed.spef ECO_OUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	  FUNC_SDC=$(FLOW_SDC) ECO_EDITS="$(PROJECT_ROOT)/flow/leakage_recovery.tcl" \
+	  LEAKAGE_SLACK=$(call backend_variable,LEAKAGE_SLACK) LEAKAGE_ROUNDS="$(call backend_variable,LEAKAGE_ROUNDS)" \
+	  openroad -no_init -threads $(BACKEND_CORES) -exit $(PROJECT_ROOT)/flow/eco.tcl \
+	  > $(FLOW_WORK)/logs/asap7/admission_bank/base/6_0_leakage.log 2>&1,leakage))
 	$(call flow_timed,$(BACKEND) do-6_report,final)
 	touch $@
 

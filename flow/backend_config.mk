@@ -97,3 +97,8 @@ export TT_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIB)
 # 4.9 ps better than the sign-off's timing of the extracted layout.
 export KIT_SETUP_MARGIN = 15
 export KIT_HOLD_MARGIN = 10
+# Leakage recovery in the ECO's final stage (flow/leakage_recovery.tcl):
+# the setup slack (ps) that every swapped cell keeps at SS, and the
+# thresholds of its rounds, largest first.
+export LEAKAGE_SLACK = 15
+export LEAKAGE_ROUNDS = 120 80 50 30 20

@@ -30,4 +30,4 @@ rcx = "build/kit_update/rcx_patterns.rules"
 [frozen]
 start = "build/flow/$frozen/results/asap7/admission_bank/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the kit update is absorbed by resizing and buffering only, on the signed-off layout"
+reason = "the kit update is absorbed by resizing, buffering and flavour swaps only, on the signed-off layout"
