@@ -100,5 +100,5 @@ export KIT_HOLD_MARGIN = 10
 # Leakage recovery in the ECO's final stage (flow/leakage_recovery.tcl):
 # the setup slack (ps) that every swapped cell keeps at SS, and the
 # thresholds of its rounds, largest first.
-export LEAKAGE_SLACK = 15
-export LEAKAGE_ROUNDS = 120 80 50 30 20
+export LEAKAGE_SLACK = 10
+export LEAKAGE_ROUNDS = 200 150 120 100 80 65 50 40 30 25 20 15 10

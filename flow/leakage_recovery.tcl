@@ -41,14 +41,17 @@ foreach port {clk_core clk_cfg} {
   }
 }
 
-# A cell with any pin on the clock tree keeps its flavour: a driver sets the
-# tree's latency, and a flop's or a clock gate's clock pin capacitance sets
-# the clock pin slew, whose limit has least room at TT, outside this
-# session.
+# A clock tree cell (a driver of a clock net, or a clock gate) keeps its
+# flavour, which sets the tree's latency and the clock pin slew. A flop may
+# change: its slower twin has a smaller clock pin capacitance, so its clock
+# net only gains, and its clock net does not count in its slack.
 proc on_clock_tree {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $::clock_nets $net]} {
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [dict exists $::clock_nets $net]} {
       return 1
     }
   }
@@ -99,13 +102,13 @@ proc cell_slack {slacks inst} {
   set worst 1e30
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [dict exists $::clock_nets $net]} continue
     set nets [list $net]
     if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         foreach out [[$load getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $::clock_nets [$out getNet]]} {
             lappend nets [$out getNet]
           }
         }
