@@ -26,9 +26,13 @@ xcheck:
 # SIGN-OFF
 # Rebuilds the frozen design and the kit-update ECO to GDS and views, runs
 # the sign-off command in full on each with --record, and our own scripts,
-# each with its failing case, then the run record's figures. The ECO starts from the frozen run's final
-# database, so a change to the frozen design also remakes the ECO. The
-# scripts run under -k, so that one miss does not hide the others.
+# each with its failing case, then the run record's figures. The failing
+# cases run after the scripts, in a make of their own, since the power
+# ratio's case reads the activity that the script writes, and under make
+# -j the two would otherwise run side by side. The ECO starts from the
+# frozen run's final database, so a change to the frozen design also
+# remakes the ECO. The scripts run under -k, so that one miss does not
+# hide the others.
 # The frozen design is the clock-slew ECO (run frozen) of the flow's routed
 # run frozen_base.
 FROZEN_RUN ?= frozen
@@ -60,7 +64,8 @@ signoff-frozen: frozen
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(FROZEN_RUN) --record -j $(JOBS) --out build/signoff/$(FROZEN_RUN) || status=1; \
 	$(call signoff_timing_views,$(FROZEN_RUN)) || status=1; \
-	$(MAKE) -k signoff-scripts signoff-scripts-bad xcheck $(FROZEN_VARS) || status=1; \
+	$(MAKE) -k signoff-scripts xcheck $(FROZEN_VARS) || status=1; \
+	$(MAKE) -k signoff-scripts-bad $(FROZEN_VARS) || status=1; \
 	$(MAKE) -k floorplan-check floorplan-check-bad RUN=$(FROZEN_PLACED_RUN) || status=1; \
 	$(MAKE) run-figures $(FROZEN_VARS) || status=1; \
 	exit $$status

@@ -1184,10 +1184,22 @@ folder of its own, on the frozen run's ``6_final.odb``:
    without a wire.
 7. The stock final stage follows, with fill, extraction with the variant
    rules and GDS.
+8. In that final stage, after the clock drivers' swap, the leakage
+   recovery (``flow/leakage_recovery.tcl``) gives cells off the clock tree
+   their slower twin (SLVT to LVT, LVT to RVT) where setup at SS allows,
+   for the idle power limit. Twins share footprint and pins, so no wire
+   changes. It swaps in rounds from 200 ps of slack down to 10 ps, and
+   takes a swap back when the cell is left with less than 10 ps on any net
+   on its pins or on its loads' outputs (static timing gives an output the
+   worst slew of all its inputs), or over the slew limit. Drivers of clock
+   nets and clock gates keep their flavour; a flop may change, since its
+   slower twin has less clock pin capacitance. The stage fails if the
+   worst setup slack falls or a slew or capacitance miss appears. It runs
+   only in the ECO, so the frozen design's scripts stay as they are.
 
 The ECO has its own sign-off configuration with the same limits. Its
 ``[frozen]`` table holds ports, pins, pin order, outline and logic against
-the frozen database (only sizes and buffers may differ), and the floorplan
+the frozen database (only sizes, flavours and buffers may differ), and the floorplan
 check holds the memories' placement on the ECO's database. A script reads
 the ECO netlist and fails on any banned instance.
 
