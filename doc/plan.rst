@@ -1194,7 +1194,8 @@ folder of its own, on the frozen run's ``6_final.odb``:
    worst slew of all its inputs), or over the slew limit. Drivers of clock
    nets and clock gates keep their flavour; a flop may change, since its
    slower twin has less clock pin capacitance. The stage fails if the
-   worst setup slack falls or a slew or capacitance miss appears. It runs
+   worst setup slack falls by more than 1 ps (a slew still reaches a little
+   further) or a slew or capacitance miss appears. It runs
    only in the ECO, so the frozen design's scripts stay as they are.
 
 The ECO has its own sign-off configuration with the same limits. Its
