@@ -592,11 +592,14 @@ none of it, and the tests were written from the text alone.
    * - K5
      - No clean-checkout run has given SIGNOFF PASS.
      - serious
-     - Not run. Release 1.5 replaced release 1.4's layouts with a new RTL
-       freeze before the run was made, and its own runs were made in one
-       clone moved along main, not from a clean checkout of one commit
-       (run record, Release 1.5 runs).
-     - open
+     - Release 1.6 built every stage of both designs from nothing in one
+       fresh clone, and both sign-offs and the project's scripts ran
+       there: freeze9 gave SIGNOFF PASS with release 1.5's figures and a
+       byte-identical netlist, and kit10 SIGNOFF PASS. The clone moved
+       from ``c35e81e`` to ``c2db2bc`` between the steps, whose inputs to
+       the frozen design are the same, so it was not one ``make
+       signoff`` of a single commit.
+     - run record, Release 1.6 runs
 
 Release 1.5
 -----------

@@ -38,14 +38,14 @@ delay in its arcs, and the top balances its own tree to the ``clk_core`` pin
 with the view's figures. No phase relation between the two clocks is
 needed.
 
-The hand-off design's tree (run kit9) gives these latencies from the pin to
-the sinks. The routed figures are late arrivals from the project's clock
+The hand-off design's tree (run kit10) gives these latencies from the pin
+to the sinks. The routed figures are late arrivals from the project's clock
 report on the extracted layout, with the constraints' 5% derate. The
 Liberty view's figures are its ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on a rising edge at the smallest input slew,
 each view written in a session with its corner alone.
 
-.. list-table:: Clock latency of release 1.5 (ps, estimates: the memory clock pins count 25 fF each)
+.. list-table:: Clock latency of release 1.6 (ps, estimates: the memory clock pins count 25 fF each)
    :header-rows: 1
 
    * - Corner
@@ -53,20 +53,22 @@ each view written in a session with its corner alone.
      - ``clk_core``, Liberty view, min and max
      - ``clk_cfg``, Liberty view, min and max
    * - SS
-     - 239.9 to 283.5
-     - 208.4, 259.9
-     - 52.1, 64.4
+     - 239.8 to 283.3
+     - 208.2, 259.8
+     - 52.0, 64.3
    * - TT
-     - 185.9 to 215.0
-     - 163.8, 198.4
-     - 41.7, 52.3
+     - 185.8 to 214.8
+     - 163.6, 198.2
+     - 41.7, 52.2
    * - FF
-     - 152.1 to 185.6
-     - 135.2, 172.1
-     - 35.8, 45.7
+     - 152.0 to 185.5
+     - 135.0, 172.0
+     - 35.7, 45.6
 
-Release 1.3's views (run kit8) gave 204.4 and 256.1 ps at SS for
-``clk_core``, within 4 ps of these, and 75.8 and 88.5 ps for ``clk_cfg``,
+Release 1.5's views (run kit9) were within 0.2 ps of these: the leakage
+recovery leaves the tree's cells as they are, and a flop's slower twin
+has a little less clock pin capacitance. Release 1.3's views (run kit8)
+gave 204.4 and 256.1 ps at SS for ``clk_core``, within 4 ps of these, and 75.8 and 88.5 ps for ``clk_cfg``,
 whose root net release 1.5's clock-slew ECO split in two. Release 1.0's
 tree had 336 to 394 ps at SS from the pin to the sinks. A top built for
 release 1.0 must move its balance point by about 100 ps.
@@ -272,7 +274,7 @@ changes these things (Admission bank interface, Revisions).
   the core sends its status again, 32 core cycles after it leaves reset.
 
 The outline, pins and base layers are those of revision 1. The timing
-views, clock latency and netlist are release 1.5's.
+views, clock latency and netlist are release 1.6's.
 
 Hand-off views
 --------------

@@ -67,11 +67,11 @@ admission_bank_eco,core_area_um2,19758.8
 admission_bank_eco,die_area_um2,21221.9
 admission_bank_eco,excepted_endpoints,344
 admission_bank_eco,exceptions,14
-admission_bank_eco,hold_slack_ns,0.005544
+admission_bank_eco,hold_slack_ns,0.009925
 admission_bank_eco,max_delays_ns,1.176
 admission_bank_eco,period_ns,1.176
-admission_bank_eco,power_mw,41.0992
-admission_bank_eco,setup_slack_ns,0.005047
+admission_bank_eco,power_mw,40.6228
+admission_bank_eco,setup_slack_ns,0.005045
 admission_bank_eco,synth_cells,63780
 admission_bank_eco,timed_endpoints,23142
 admission_bank_eco,wire_length_um,432560
